@@ -27,3 +27,5 @@ include $(BLOCK_FLOW)/synth.mk
 include $(BLOCK_FLOW)/floorplan.mk
 include $(BLOCK_FLOW)/place.mk
 include $(BLOCK_FLOW)/cts.mk
+include $(BLOCK_FLOW)/route.mk
+include $(BLOCK_FLOW)/finish.mk
