@@ -13,12 +13,8 @@ STAMPS  := $(WORK)/stamps
 # ORFS SETTINGS
 # DONT_USE_CELLS must be given here because the platform overwrites it. It
 # drops the platform's bar on SDF* (the scan swap needs them) and ICG* (the
-# RTL instantiates them), and adds DFFHQx4, which has no scan twin. The
-# platform's *xp* bar is kept for every cell but the HB delay cells, by the
-# initials of the cells that it matches, so that hold repair pads the short
-# scan hops with one delay cell instead of a string of BUFx2.
-DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
-	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4*
+# RTL instantiates them), and adds DFFHQx4, which has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 CORES    := 8
 ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)' \

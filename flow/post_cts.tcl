@@ -131,6 +131,13 @@ source [file join [file dirname [info script]] corner_report.tcl]
 corner_report "tree before repair"
 
 # TIMING REPAIR
+# The platform bars the HB delay cells with the other *xp* cells, and
+# synthesis then keeps them out of the data paths. Hold repair may use them,
+# so that a short scan hop from one flop's QN to the next gets one delay cell
+# rather than a string of BUFx2. The bar is lifted here, before the resizer
+# first collects its buffers in this session, and holds again from the next
+# stage on.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
