@@ -14,6 +14,9 @@ these inputs is committed.
    * - scripts/check_floorplan.tcl
      - placed database with one SRAM flipped and a ``pass_in`` pin moved to the north edge
      - 9 failures
+   * - scripts/check_floorplan.tcl, frozen outline
+     - placed database with the die widened by 2.16 um on the east
+     - ``FAIL die and core 199.584 124.200 ...`` and the east pins off their edge, 2 failures
    * - scripts/check_fanout.tcl
      - the floorplan database, before cloning
      - 880 failures

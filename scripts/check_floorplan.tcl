@@ -105,6 +105,10 @@ check {$unplaced == 0} "$unplaced instances unplaced"
 set ratio [expr {double([$core dx]) / [$core dy]}]
 check {abs($ratio - 1.6) <= 0.02} [format "core %s x %s um, ratio %.3f (1.6)" [um [$core dx]] [um [$core dy]] $ratio]
 
+# FROZEN OUTLINE
+set outline [list [um [$die dx]] [um [$die dy]] [um [$core xMin]] [um [$core yMin]] [um [$core dx]] [um [$core dy]]]
+check {$outline eq {197.424 124.200 1.080 1.080 195.264 122.040}} "die and core $outline (die 197.424 x 124.2 um, core at 1.08 1.08, 195.264 x 122.04 um)"
+
 # MACROS
 proc sram {side bank} {
   return [[ord::get_db_block] findInst u_buffer/u_sram_s${side}_b${bank}/u_macro]
