@@ -326,6 +326,18 @@ about 6,553 um2 and the SRAMs 4 x 33.25 x 46.8 um = 6,224 um2, so the core is
   stage is fenced under the west stack and its second under the east stack,
   which keeps the bus off the tracks of the transform adder trees.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 12f72e2, the last change to rtl/, and with it the
+outline: a die of 197.424 x 124.2 um and a core of 195.264 x 122.04 um at
+1.08 um from each die edge, 1.6:1 at 53.6% starting utilization. The first
+pass through the clock tree and global route called for no change to the
+RTL. The stage table still misses its ceiling (see Stage balance), and that
+miss is left open rather than fixed by re-cutting a pass after the freeze.
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and the floorplan check holds every build to the outline.
+
 Power
 -----
 
