@@ -106,10 +106,59 @@ route: grt
 finish: route
 	$(call stage,finish,$(FINISH_IN),$(ROUTE_OUT),$(FINISH_OUT),do-finish do-gds)
 
+# HAND-OFF VIEWS
+# Every view is taken afresh from the results of finish whenever it is asked
+# for, because file dates in build/ mean nothing.
+VIEWS    := $(CURDIR)/build/views
+OPENROAD := openroad -no_init -no_splash -exit -threads 2
+
+# A setting as the installed flow computes it for this design.
+flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+.PHONY: views gds lef lib netlist spef sdc
+views: gds lef lib netlist spef sdc
+
+gds: finish
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/rtu.gds
+
+netlist: finish
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.v $(VIEWS)/rtu.v
+
+spef: finish
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.spef $(VIEWS)/rtu.spef
+
+# The constraints go out as committed. With ::clock_tree_built set they take
+# the port budgets from the built tree, and they source /opt/signoff/sdc.tcl.
+sdc: finish
+	@mkdir -p $(VIEWS)
+	cp constraints/rtu_func.sdc $(VIEWS)/rtu_func.sdc
+	cp constraints/rtu_shift.sdc $(VIEWS)/rtu_shift.sdc
+
+lef: finish
+	@mkdir -p $(VIEWS)/logs
+	VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_LEF=$(VIEWS)/rtu.lef \
+	  $(OPENROAD) flow/views_lef.tcl 2>&1 | tee $(VIEWS)/logs/lef.log
+
+# Each corner's model is written in an OpenROAD session of its own.
+# $(1) corner in the file name, $(2) the flow's Liberty list for it
+define timing_model
+	VIEWS_CORNER=$(1) VIEWS_LIBS="$(call flow_setting,$(2))" \
+	  VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef \
+	  VIEWS_SDC=$(CURDIR)/constraints/rtu_func.sdc VIEWS_LIB=$(VIEWS)/rtu_$(1).lib \
+	  $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(VIEWS)/logs/lib_$(1).log
+endef
+
+lib: finish
+	@mkdir -p $(VIEWS)/logs
+	$(call timing_model,ss,SLOW_LIB_FILES)
+	$(call timing_model,ff,FAST_LIB_FILES)
+
 # NOT YET IMPLEMENTED
-LATER := gds lef lib netlist spef sdc signoff
-.PHONY: $(LATER)
-$(LATER):
+.PHONY: signoff
+signoff:
 	@echo "$@: not implemented yet" >&2; exit 1
 
 # CHECKS
