@@ -156,10 +156,15 @@ lib: finish
 	$(call timing_model,ss,SLOW_LIB_FILES)
 	$(call timing_model,ff,FAST_LIB_FILES)
 
-# NOT YET IMPLEMENTED
+# SIGN-OFF
+# The build, the views, the sign-off command and the project's own checks
+# each run to the end whatever the others gave, and the summary lists them.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff:
-	@echo "$@: not implemented yet" >&2; exit 1
+	bash flow/signoff.sh --results $(RESULTS) --summary build/signoff_summary.txt \
+	  $(if $(SIGNOFF_ARGS),--signoff-args "$(SIGNOFF_ARGS)")
 
 # CHECKS
 .PHONY: check-floorplan stage-table fanout

@@ -1,0 +1,135 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+results=build/flow/results/asap7/rtu/base
+summary=build/signoff_summary.txt
+config=signoff/rtu.toml
+signoff_args=""
+build=1
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --results)      results=$2; shift 2 ;;
+    --summary)      summary=$2; shift 2 ;;
+    --config)       config=$2; shift 2 ;;
+    --signoff-args) signoff_args=$2; shift 2 ;;
+    --checks-only)  build=0; shift ;;
+    *)              echo "signoff: FAIL (unknown argument $1)"; exit 2 ;;
+  esac
+done
+
+reports=${results/\/results\//\/reports\/}
+checks=build/signoff_checks
+mkdir -p "$checks" "$(dirname "$summary")"
+: > "$summary"
+failed=0
+steps=0
+
+last=""
+record() {
+  printf '%-4s  %-13s %s\n' "$1" "$2" "$3" | tee -a "$summary"
+  last=$1
+  steps=$((steps + 1))
+  [ "$1" = PASS ] || failed=$((failed + 1))
+}
+
+# A step passes only when its command exits with 0 and, where a pass line is
+# given, prints it. The command's output goes to the console and to its log.
+step() {
+  local name=$1 pass_line=$2
+  shift 2
+  local log=$checks/$name.log
+  echo "=== $name: $*"
+  local status=0
+  "$@" 2>&1 | tee "$log"
+  status=${PIPESTATUS[0]}
+  if [ "$status" -ne 0 ]; then
+    record FAIL "$name" "exit status $status ($log)"
+  elif [ -n "$pass_line" ] && ! grep -q -- "$pass_line" "$log"; then
+    record FAIL "$name" "no line '$pass_line' ($log)"
+  else
+    record PASS "$name" "$log"
+  fi
+}
+
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+git diff --quiet HEAD 2>/dev/null || commit="$commit with local changes"
+echo "commit $commit, results $results" | tee -a "$summary"
+
+# BUILD
+# make finish rebuilds every stage whose inputs differ from its stamp, which
+# in a clean checkout is every stage. The views need its results.
+final_files=(6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc)
+view_files=(rtu.gds rtu.lef rtu_ss.lib rtu_ff.lib rtu.v rtu.spef rtu_func.sdc rtu_shift.sdc)
+have_files() {
+  local folder=$1 file
+  shift
+  for file in "$@"; do
+    [ -s "$folder/$file" ] || { echo "missing $folder/$file"; return 1; }
+  done
+}
+build_flow() {
+  make --no-print-directory finish && have_files "$results" "${final_files[@]}"
+}
+build_views() {
+  make --no-print-directory views && have_files build/views "${view_files[@]}"
+}
+if [ "$build" -eq 0 ]; then
+  record FAIL flow "not run (--checks-only)"
+  record FAIL views "not run (--checks-only)"
+else
+  step flow "" build_flow
+  if [ "$last" = PASS ]; then
+    step views "" build_views
+  else
+    record FAIL views "not run, the flow failed"
+  fi
+fi
+
+# SIGN-OFF COMMAND
+# Only SIGNOFF PASS passes here. OPEN exits with 0 but is not signed off.
+signoff_log=$checks/signoff.log
+echo "=== signoff: signoff run $config $signoff_args"
+signoff run "$config" $signoff_args 2>&1 | tee "$signoff_log"
+signoff_status=${PIPESTATUS[0]}
+verdict=$(grep -E '^SIGNOFF [A-Z]+' "$signoff_log" | tail -n 1)
+if [ -z "$verdict" ]; then
+  record FAIL signoff "no verdict line, exit status $signoff_status ($signoff_log)"
+elif [ "$signoff_status" -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]; then
+  record PASS signoff "$verdict"
+else
+  record FAIL signoff "$verdict (exit status $signoff_status)"
+fi
+
+# OWN CHECKS
+# The floorplan check runs on the placed database as CI runs it, since its
+# utilization counts every instance and the final database holds the filler.
+step floorplan "FLOORPLAN CHECK PASSED" \
+  env RESULTS_DIR="$results" openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
+# The stage table reads the constraints as committed, without the built tree,
+# because its window leaves skew and OCV out. With propagated clocks every
+# stage would also count its launch latency.
+step stage_table "STAGE TABLE PASSED" \
+  env RESULTS_DIR="$results" PLACED_ODB="$results/6_final.odb" PLACED_SDC=constraints/rtu_func.sdc \
+  openroad -no_init -no_splash -exit -threads 2 scripts/stage_table.tcl
+step fanout "FANOUT CHECK PASSED" \
+  env RESULTS_DIR="$results" REPORTS_DIR="$reports" PLACED_ODB="$results/6_final.odb" \
+  openroad -no_init -no_splash -exit -threads 2 scripts/check_fanout.tcl
+step scan_shift "check_scan_shift: PASS" \
+  bash scripts/check_scan_shift.sh "$results/6_final.odb" --out "$checks/scan_shift"
+step vt_mix "check_vt_mix: PASS" \
+  python3 scripts/check_vt_mix.py "$results/6_final.odb"
+step clock_gating "check_clock_gating: PASS" \
+  python3 scripts/check_clock_gating.py "$results/1_2_yosys.v"
+step reset_x "check_reset_x: PASS" \
+  bash scripts/check_reset_x.sh --out "$checks/reset_x"
+step lanes4 "check_lanes4: PASS" \
+  bash scripts/check_lanes4.sh --out "$checks/lanes4"
+
+# SUMMARY
+if [ "$failed" -eq 0 ]; then
+  echo "SIGN-OFF SUMMARY PASS ($steps steps)" | tee -a "$summary"
+  exit 0
+fi
+echo "SIGN-OFF SUMMARY FAIL ($failed of $steps steps failed)" | tee -a "$summary"
+exit 1
