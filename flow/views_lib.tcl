@@ -28,12 +28,15 @@ read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
 
 # CONSTRAINTS
-# The SDC leaves out the input drivers when ::timing_model is set, because
+# The input drivers are left out while the SDC is read, because
 # write_timing_model adds the clock port's driver to every arc and the top
 # times its own drivers.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-set ::timing_model 1
 read_sdc $::env(VIEWS_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 
 # The SDC sets the output loads after the parasitics were read, and OpenSTA
 # times such a load wrongly until they are read again.
