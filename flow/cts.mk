@@ -4,11 +4,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_FLOW)/post_cts.tcl
 export POST_CTS_SDC           = $(SDC_FILE)
 
-# The tree builder balances the branches below the clock gates against the
-# ungated ones only coarsely, and keeps the levels alike when asked to. The
-# other arguments are the stock ones.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
-
 # Hold is repaired to 15 ps above the SDC's 8 ps uncertainty at both corners:
 # the flow's extraction differs from sign-off's by a few ps, and a block's
 # hold reads 4 to 6 ps worse in flat timing at the top than alone.
