@@ -167,7 +167,7 @@ signoff:
 	  $(if $(SIGNOFF_ARGS),--signoff-args "$(SIGNOFF_ARGS)")
 
 # CHECKS
-.PHONY: check-floorplan stage-table fanout
+.PHONY: check-floorplan stage-table fanout clock-tree
 check-floorplan: place
 	openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
 
@@ -176,6 +176,13 @@ stage-table: place
 
 fanout: place
 	openroad -no_init -no_splash -exit -threads 2 scripts/check_fanout.tcl
+
+# Each corner is timed in a session of its own, and both run before the
+# target fails.
+clock-tree: finish
+	@status=0; for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner openroad -no_init -no_splash -exit -threads 2 scripts/check_clock_tree.tcl || status=1; \
+	done; exit $$status
 
 .PHONY: clean
 clean:
