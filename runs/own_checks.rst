@@ -50,3 +50,16 @@ these inputs is committed.
    * - scripts/check_scan_shift.sh
      - placed netlist with the lockup latch replaced by a wire, run with ``apb_clk`` 2 ns ahead
      - chain 0 measures 466 instead of 467, exit 1
+   * - scripts/check_clock_tree.tcl
+     - the tree database of the run in runs/cts_route.rst, at FF, with the port-path bar tightened to 1% of the period or 10 ps (``CLOCK_PORT_PCT=1 CLOCK_PORT_PS=10``)
+     - ``core_clk`` register 12.3 ps off the mean against 10 ps, exit 1
+   * - scripts/check_clock_tree.tcl
+     - the placed database of the same run, which has no clock tree, at FF
+     - 5 failures, exit 1. Neither tree is built (217 ``core_clk`` and 13 ``apb_clk`` clock pins on the port nets), a ``core_clk`` port-path register lies 1330 ps off the mean, and clock-pin slew reaches 4496 ps
+
+The tree database of that run, read unchanged as a good input, passes the
+clock tree check at FF and fails it at SS. The four SRAM clock pins reach 64.1
+to 64.8 ps of slew at SS against 60 ps, while no register or clock gate is
+over 52.9 ps. The specification holds the clock-pin slew at the typical
+corner, where no pin of that database is over 48.5 ps
+(``CLOCK_CORNER=typical``), so the SS bar of the check is the stricter one.
