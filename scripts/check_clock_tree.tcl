@@ -41,7 +41,7 @@ foreach name {CLOCK_TREE_ODB CLOCK_SDC} {
 }
 
 # CORNER LIBRARIES
-# The SRAM has only a typical view, so the same file serves both corners.
+# The SRAM has only a typical view, so the same file serves every corner.
 set corner_tags {slow SS typical TT fast FF}
 if {![dict exists $corner_tags $corner]} {
   puts "FAIL CLOCK_CORNER is $corner, not slow, typical or fast"
