@@ -180,7 +180,7 @@ fanout: place
 # Each corner is timed in a session of its own, and both run before the
 # target fails.
 clock-tree: finish
-	@status=0; for corner in slow fast; do \
+	@status=0; for corner in slow typical fast; do \
 	  CLOCK_CORNER=$$corner openroad -no_init -no_splash -exit -threads 2 scripts/check_clock_tree.tcl || status=1; \
 	done; exit $$status
 

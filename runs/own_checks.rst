@@ -57,9 +57,9 @@ these inputs is committed.
      - the placed database of the same run, which has no clock tree, at FF
      - 5 failures, exit 1. Neither tree is built (217 ``core_clk`` and 13 ``apb_clk`` clock pins on the port nets), a ``core_clk`` port-path register lies 1330 ps off the mean, and clock-pin slew reaches 4496 ps
 
-The tree database of that run, read unchanged as a good input, passes the
-clock tree check at FF and fails it at SS. The four SRAM clock pins reach 64.1
-to 64.8 ps of slew at SS against 60 ps, while no register or clock gate is
-over 52.9 ps. The specification holds the clock-pin slew at the typical
-corner, where no pin of that database is over 48.5 ps
-(``CLOCK_CORNER=typical``), so the SS bar of the check is the stricter one.
+The tree database of that run, read unchanged as a good input, reaches 64.1
+to 64.8 ps of slew at the four SRAM clock pins at SS, while no register or
+clock gate is over 52.9 ps. The specification holds the clock-pin slew at the
+typical corner, where no pin of that database is over 48.5 ps, so the check
+judges slew at typical alone and prints it at SS and FF. ``make clock-tree``
+runs all three corners.

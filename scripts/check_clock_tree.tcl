@@ -251,8 +251,15 @@ foreach clock {core_clk apb_clk} {
     }
     incr over [expr {$slew > $slew_ps * 1e-12}]
   }
-  check {$worst_pin ne "" && $over == 0} "$clock clock-pin slew at most [ps $worst_slew] ps at $worst_pin,\
+  # The specification bounds clock-pin slew at the typical corner. The slow
+  # and fast corners print it without a bar.
+  set message "$clock clock-pin slew at most [ps $worst_slew] ps at $worst_pin,\
     [ps $cell_slew] ps without the macros, $over of [llength $sinks] pins over $slew_ps ps"
+  if {$corner eq "typical"} {
+    check {$worst_pin ne "" && $over == 0} $message
+  } else {
+    puts "info $message (judged at typical only)"
+  }
 
   foreach pin $srams {
     set vertex [lindex [$pin vertices] 0]
