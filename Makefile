@@ -41,6 +41,7 @@ CTS_IN         := $(COMMON) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/
 GRT_IN         := $(COMMON) flow/route.mk flow/post_grt.tcl flow/corner_report.tcl
 ROUTE_IN       := $(COMMON) flow/route.mk
 FINISH_IN      := $(COMMON) flow/finish.mk flow/final_corners.tcl flow/corner_report.tcl
+ECO_IN         := $(COMMON) flow/cts.mk flow/finish.mk flow/eco.tcl flow/corner_report.tcl
 SYNTH_OUT      := 1_2_yosys.v 1_synth.odb
 FLOORPLAN_OUT  := 2_floorplan.odb 2_floorplan.sdc
 PLACE_OUT      := 3_place.odb 3_place.sdc
@@ -48,6 +49,7 @@ CTS_OUT        := 4_cts.odb 4_cts.sdc
 GRT_OUT        := 5_1_grt.odb 5_1_grt.sdc
 ROUTE_OUT      := 5_route.odb 5_route.sdc
 FINISH_OUT     := 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds
+ECO_OUT        := 7_eco.odb 7_eco.def 7_eco.v 7_eco.spef 7_eco.gds
 
 # From the tree on, ORFS writes the constraints back with every reference pin
 # that at_mean_arrival chose. Each stage instead gets the committed file with
@@ -91,9 +93,9 @@ place: floorplan
 
 # The stages after placement run on ten threads whatever the machine, and
 # the count enters their keys. Placement keeps the count that CI uses.
-cts grt route finish: private CORES := 10
+cts grt route finish eco: private CORES := 10
 
-.PHONY: cts grt route finish
+.PHONY: cts grt route finish eco
 cts: place
 	$(call stage,cts,$(CTS_IN),$(PLACE_OUT),$(CTS_OUT),do-cts,,$(call built_sdc,4_cts.sdc))
 
@@ -106,9 +108,16 @@ route: grt
 finish: route
 	$(call stage,finish,$(FINISH_IN),$(ROUTE_OUT),$(FINISH_OUT),do-finish do-gds)
 
+# ECO
+# The 7_eco views are removed first, so that a failed ECO leaves none behind.
+# With nothing to repair, they are copies of the 6_final views.
+ECO_RUN := do-klayout_tech do-klayout run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+eco: finish
+	$(call stage,eco,$(ECO_IN),$(FINISH_OUT),$(ECO_OUT),$(ECO_RUN),rm -f $(addprefix $(RESULTS)/,$(ECO_OUT)))
+
 # HAND-OFF VIEWS
-# Every view is taken afresh from the results of finish whenever it is asked
-# for, because file dates in build/ mean nothing.
+# Every view is taken afresh from the results of the ECO stage, the last one,
+# whenever it is asked for, because file dates in build/ mean nothing.
 VIEWS    := $(CURDIR)/build/views
 OPENROAD := openroad -no_init -no_splash -exit -threads 2
 
@@ -118,40 +127,40 @@ flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 .PHONY: views gds lef lib netlist spef sdc
 views: gds lef lib netlist spef sdc
 
-gds: finish
+gds: eco
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/rtu.gds
+	cp $(RESULTS)/7_eco.gds $(VIEWS)/rtu.gds
 
-netlist: finish
+netlist: eco
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.v $(VIEWS)/rtu.v
+	cp $(RESULTS)/7_eco.v $(VIEWS)/rtu.v
 
-spef: finish
+spef: eco
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.spef $(VIEWS)/rtu.spef
+	cp $(RESULTS)/7_eco.spef $(VIEWS)/rtu.spef
 
 # The constraints go out as committed. With ::clock_tree_built set they take
 # the port budgets from the built tree, and they source /opt/signoff/sdc.tcl.
-sdc: finish
+sdc: eco
 	@mkdir -p $(VIEWS)
 	cp constraints/rtu_func.sdc $(VIEWS)/rtu_func.sdc
 	cp constraints/rtu_shift.sdc $(VIEWS)/rtu_shift.sdc
 
-lef: finish
+lef: eco
 	@mkdir -p $(VIEWS)/logs
-	VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_LEF=$(VIEWS)/rtu.lef \
+	VIEWS_ODB=$(RESULTS)/7_eco.odb VIEWS_LEF=$(VIEWS)/rtu.lef \
 	  $(OPENROAD) flow/views_lef.tcl 2>&1 | tee $(VIEWS)/logs/lef.log
 
 # Each corner's model is written in an OpenROAD session of its own.
 # $(1) corner in the file name, $(2) the flow's Liberty list for it
 define timing_model
 	VIEWS_CORNER=$(1) VIEWS_LIBS="$(call flow_setting,$(2))" \
-	  VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_SPEF=$(RESULTS)/6_final.spef \
+	  VIEWS_ODB=$(RESULTS)/7_eco.odb VIEWS_SPEF=$(RESULTS)/7_eco.spef \
 	  VIEWS_SDC=$(CURDIR)/constraints/rtu_func.sdc VIEWS_LIB=$(VIEWS)/rtu_$(1).lib \
 	  $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(VIEWS)/logs/lib_$(1).log
 endef
 
-lib: finish
+lib: eco
 	@mkdir -p $(VIEWS)/logs
 	$(call timing_model,ss,SLOW_LIB_FILES)
 	$(call timing_model,ff,FAST_LIB_FILES)
@@ -179,7 +188,7 @@ fanout: place
 
 # Each corner is timed in a session of its own, and both run before the
 # target fails.
-clock-tree: finish
+clock-tree: eco
 	@status=0; for corner in slow typical fast; do \
 	  CLOCK_CORNER=$$corner openroad -no_init -no_splash -exit -threads 2 scripts/check_clock_tree.tcl || status=1; \
 	done; exit $$status

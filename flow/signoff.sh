@@ -57,9 +57,9 @@ git diff --quiet HEAD 2>/dev/null || commit="$commit with local changes"
 echo "commit $commit, results $results" | tee -a "$summary"
 
 # BUILD
-# make finish rebuilds every stage whose inputs differ from its stamp, which
+# make eco rebuilds every stage whose inputs differ from its stamp, which
 # in a clean checkout is every stage. The views need its results.
-final_files=(6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc)
+final_files=(7_eco.odb 7_eco.gds 7_eco.v 7_eco.spef)
 view_files=(rtu.gds rtu.lef rtu_ss.lib rtu_ff.lib rtu.v rtu.spef rtu_func.sdc rtu_shift.sdc)
 have_files() {
   local folder=$1 file
@@ -69,7 +69,7 @@ have_files() {
   done
 }
 build_flow() {
-  make --no-print-directory finish && have_files "$results" "${final_files[@]}"
+  make --no-print-directory eco && have_files "$results" "${final_files[@]}"
 }
 build_views() {
   make --no-print-directory views && have_files build/views "${view_files[@]}"
@@ -110,15 +110,15 @@ step floorplan "FLOORPLAN CHECK PASSED" \
 # because its window leaves skew and OCV out. With propagated clocks every
 # stage would also count its launch latency.
 step stage_table "STAGE TABLE PASSED" \
-  env RESULTS_DIR="$results" PLACED_ODB="$results/6_final.odb" PLACED_SDC=constraints/rtu_func.sdc \
+  env RESULTS_DIR="$results" PLACED_ODB="$results/7_eco.odb" PLACED_SDC=constraints/rtu_func.sdc \
   openroad -no_init -no_splash -exit -threads 2 scripts/stage_table.tcl
 step fanout "FANOUT CHECK PASSED" \
-  env RESULTS_DIR="$results" REPORTS_DIR="$reports" PLACED_ODB="$results/6_final.odb" \
+  env RESULTS_DIR="$results" REPORTS_DIR="$reports" PLACED_ODB="$results/7_eco.odb" \
   openroad -no_init -no_splash -exit -threads 2 scripts/check_fanout.tcl
 step scan_shift "check_scan_shift: PASS" \
-  bash scripts/check_scan_shift.sh "$results/6_final.odb" --out "$checks/scan_shift"
+  bash scripts/check_scan_shift.sh "$results/7_eco.odb" --out "$checks/scan_shift"
 step vt_mix "check_vt_mix: PASS" \
-  python3 scripts/check_vt_mix.py "$results/6_final.odb"
+  python3 scripts/check_vt_mix.py "$results/7_eco.odb"
 step clock_gating "check_clock_gating: PASS" \
   python3 scripts/check_clock_gating.py "$results/1_2_yosys.v"
 step reset_x "check_reset_x: PASS" \

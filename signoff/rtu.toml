@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/rtu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rtu/base/6_final.odb"
-gds = "build/flow/results/asap7/rtu/base/6_final.gds"
+odb = "build/flow/results/asap7/rtu/base/7_eco.odb"
+gds = "build/flow/results/asap7/rtu/base/7_eco.gds"
 
 # MACROS
 [[macro]]
