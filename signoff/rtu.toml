@@ -1,10 +1,15 @@
 include = "signoff/rtu.limits.toml"
 design = "design.json"
 
+# The ECO stage's views are the final ones. "-D final=6_final" judges the
+# routed design as it was before the ECO.
+[vars]
+final = "7_eco"
+
 [files]
 synth = "build/flow/results/asap7/rtu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rtu/base/7_eco.odb"
-gds = "build/flow/results/asap7/rtu/base/7_eco.gds"
+odb = "build/flow/results/asap7/rtu/base/$final.odb"
+gds = "build/flow/results/asap7/rtu/base/$final.gds"
 
 # MACROS
 [[macro]]
