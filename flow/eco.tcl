@@ -40,6 +40,32 @@ foreach corner {slow fast} {
   }
 }
 
+# ROUTING VIOLATIONS
+# The nets named in the detailed router's last report get their wires
+# destroyed and are routed again with the repaired ones.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file readable $drc_report]} {
+  utl::error FLW 972 "no detailed route report $drc_report"
+}
+set drc_nets {}
+set drc_count 0
+set stream [open $drc_report]
+foreach line [split [read $stream] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr drc_count
+  } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {[string match net:* $source]} {
+        dict set drc_nets [string range $source 4 end] 1
+      }
+    }
+  }
+}
+close $stream
+if {$drc_count > 0} {
+  lappend misses "$drc_count routing violations on [dict size $drc_nets] nets"
+}
+
 # NOTHING TO REPAIR
 if {$misses eq {}} {
   foreach extension {odb def v spef gds} {
@@ -120,6 +146,10 @@ dict for {name old} $before {
   foreach {pin net} [lindex $old 3] {
     dict set changed $net 1
   }
+}
+
+foreach name [dict keys $drc_nets] {
+  dict set changed $name 1
 }
 
 set rewired 0
