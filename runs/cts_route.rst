@@ -1,8 +1,8 @@
 Clock tree and routing
 ======================
 
-We added the clock tree, global route, detailed route and finish stages
-(``make cts``, ``make grt``, ``make route``, ``make finish``) on the placed
+The clock tree, global route, detailed route and finish stages
+(``make cts``, ``make grt``, ``make route``, ``make finish``) were run on the placed
 design of commit 42b96d5, whose place inputs are those of 8135783.
 Each stage after placement runs on six threads. Timing is at SS and FF with
 5% OCV and the specification's uncertainties, with propagated clocks and the
@@ -91,7 +91,7 @@ Clock tree
 Latencies are taken midway between early and late at each register's clock
 pin, as the port budgets count them. OpenSTA's own ``report_clock_skew``
 gives 234.05 ps for core_clk at SS and 158.23 ps at FF, but its worst pair is a
-register feeding an SRAM input, so it counts the SRAM offset that we chose.
+register feeding an SRAM input, so it counts the chosen SRAM offset.
 
 Timing repair after the tree
 ----------------------------

@@ -5,8 +5,8 @@ The stage table of the placed design shows six of the seven stages from the R
 register to the cost register above the 775 ps ceiling that the budget leaves
 for skew. A unit-level trial had suggested that ORFS's area script
 (``ABC_AREA = 1``) maps the carry-save trees of the row and column passes
-better than the speed script, so we ran the full flow through placement with
-it, changing nothing else.
+better than the speed script, so the full flow was run through placement with
+it, with nothing else changed.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ Both runs placed the RTL at commit e5bcd84 with the same floorplan. The figures
 come from each run's 3_detailed_place.rpt, scripts/check_vt_mix.py and
 scripts/stage_table.tcl.
 
-We keep the speed script. The area script closes placement timing, but it
+The speed script stays. The area script closes placement timing, but it
 adds 29% of cells against the estimate of 50,000 and raises SLVT to 37.5%,
 over the specification's 28%, so it would trade a placement miss of 7 ps for
 a Vt-mix miss that recovery would have to undo on 6,000 cells. The stage

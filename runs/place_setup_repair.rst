@@ -2,7 +2,7 @@ Placement without and with setup repair
 =======================================
 
 The first full placement of the 889 ps design missed setup by far more than
-the 45 ps that we allow at this stage.
+the 45 ps that the flow allows at this stage.
 
 .. code-block:: text
 
