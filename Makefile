@@ -119,6 +119,11 @@ eco: finish
 # Every view is taken afresh from the results of the ECO stage, the last one,
 # whenever it is asked for, because file dates in build/ mean nothing.
 VIEWS    := $(CURDIR)/build/views
+# FINAL names the database that the views, the picture and the clock tree
+# check read: the ECO stage's by default, or 6_final (make views FINAL=6_final)
+# to take the routed design as it stood before the ECO.
+FINAL       ?= 7_eco
+FINAL_STAGE := $(if $(filter 6_final,$(FINAL)),finish,eco)
 OPENROAD := openroad -no_init -no_splash -exit -threads 2
 
 # A setting as the installed flow computes it for this design.
@@ -127,40 +132,40 @@ flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 .PHONY: views gds lef lib netlist spef sdc
 views: gds lef lib netlist spef sdc
 
-gds: eco
+gds: $(FINAL_STAGE)
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/7_eco.gds $(VIEWS)/rtu.gds
+	cp $(RESULTS)/$(FINAL).gds $(VIEWS)/rtu.gds
 
-netlist: eco
+netlist: $(FINAL_STAGE)
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/7_eco.v $(VIEWS)/rtu.v
+	cp $(RESULTS)/$(FINAL).v $(VIEWS)/rtu.v
 
-spef: eco
+spef: $(FINAL_STAGE)
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/7_eco.spef $(VIEWS)/rtu.spef
+	cp $(RESULTS)/$(FINAL).spef $(VIEWS)/rtu.spef
 
 # The constraints go out as committed. With ::clock_tree_built set they take
 # the port budgets from the built tree, and they source /opt/signoff/sdc.tcl.
-sdc: eco
+sdc: $(FINAL_STAGE)
 	@mkdir -p $(VIEWS)
 	cp constraints/rtu_func.sdc $(VIEWS)/rtu_func.sdc
 	cp constraints/rtu_shift.sdc $(VIEWS)/rtu_shift.sdc
 
-lef: eco
+lef: $(FINAL_STAGE)
 	@mkdir -p $(VIEWS)/logs
-	VIEWS_ODB=$(RESULTS)/7_eco.odb VIEWS_LEF=$(VIEWS)/rtu.lef \
+	VIEWS_ODB=$(RESULTS)/$(FINAL).odb VIEWS_LEF=$(VIEWS)/rtu.lef \
 	  $(OPENROAD) flow/views_lef.tcl 2>&1 | tee $(VIEWS)/logs/lef.log
 
 # Each corner's model is written in an OpenROAD session of its own.
 # $(1) corner in the file name, $(2) the flow's Liberty list for it
 define timing_model
 	VIEWS_CORNER=$(1) VIEWS_LIBS="$(call flow_setting,$(2))" \
-	  VIEWS_ODB=$(RESULTS)/7_eco.odb VIEWS_SPEF=$(RESULTS)/7_eco.spef \
+	  VIEWS_ODB=$(RESULTS)/$(FINAL).odb VIEWS_SPEF=$(RESULTS)/$(FINAL).spef \
 	  VIEWS_SDC=$(CURDIR)/constraints/rtu_func.sdc VIEWS_LIB=$(VIEWS)/rtu_$(1).lib \
 	  $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(VIEWS)/logs/lib_$(1).log
 endef
 
-lib: eco
+lib: $(FINAL_STAGE)
 	@mkdir -p $(VIEWS)/logs
 	$(call timing_model,ss,SLOW_LIB_FILES)
 	$(call timing_model,ff,FAST_LIB_FILES)
@@ -172,7 +177,7 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff:
-	bash flow/signoff.sh --results $(RESULTS) --summary build/signoff_summary.txt \
+	bash flow/signoff.sh --results $(RESULTS) --final $(FINAL) --summary build/signoff_summary.txt \
 	  $(if $(SIGNOFF_ARGS),--signoff-args "$(SIGNOFF_ARGS)")
 
 # CHECKS
@@ -188,9 +193,9 @@ fanout: place
 
 # Each corner is timed in a session of its own, and both run before the
 # target fails.
-clock-tree: eco
+clock-tree: $(FINAL_STAGE)
 	@status=0; for corner in slow typical fast; do \
-	  CLOCK_CORNER=$$corner openroad -no_init -no_splash -exit -threads 2 scripts/check_clock_tree.tcl || status=1; \
+	  CLOCK_CORNER=$$corner CLOCK_TREE_ODB=$(RESULTS)/$(FINAL).odb openroad -no_init -no_splash -exit -threads 2 scripts/check_clock_tree.tcl || status=1; \
 	done; exit $$status
 
 .PHONY: clean
@@ -198,9 +203,13 @@ clean:
 	rm -rf $(WORK)
 
 # PICTURE
-.PHONY: picture
+.PHONY: picture picture-final
 picture: place
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PNG=$(WORK)/rtu_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
+
+picture-final: $(FINAL_STAGE)
+	PICTURE_ODB=$(RESULTS)/$(FINAL).odb PICTURE_PNG=$(WORK)/rtu_final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 
 # SCAN SHIFT

@@ -6,11 +6,13 @@ results=build/flow/results/asap7/rtu/base
 summary=build/signoff_summary.txt
 config=signoff/rtu.toml
 signoff_args=""
+final=7_eco
 build=1
 while [ $# -gt 0 ]; do
   case "$1" in
     --results)      results=$2; shift 2 ;;
     --summary)      summary=$2; shift 2 ;;
+    --final)        final=$2; shift 2 ;;
     --config)       config=$2; shift 2 ;;
     --signoff-args) signoff_args=$2; shift 2 ;;
     --checks-only)  build=0; shift ;;
@@ -59,7 +61,7 @@ echo "commit $commit, results $results" | tee -a "$summary"
 # BUILD
 # make eco rebuilds every stage whose inputs differ from its stamp, which
 # in a clean checkout is every stage. The views need its results.
-final_files=(7_eco.odb 7_eco.gds 7_eco.v 7_eco.spef)
+final_files=($final.odb $final.gds $final.v $final.spef)
 view_files=(rtu.gds rtu.lef rtu_ss.lib rtu_ff.lib rtu.v rtu.spef rtu_func.sdc rtu_shift.sdc)
 have_files() {
   local folder=$1 file
@@ -69,10 +71,12 @@ have_files() {
   done
 }
 build_flow() {
-  make --no-print-directory eco && have_files "$results" "${final_files[@]}"
+  local stage=eco
+  [ "$final" = 6_final ] && stage=finish
+  make --no-print-directory "$stage" && have_files "$results" "${final_files[@]}"
 }
 build_views() {
-  make --no-print-directory views && have_files build/views "${view_files[@]}"
+  make --no-print-directory views FINAL="$final" && have_files build/views "${view_files[@]}"
 }
 if [ "$build" -eq 0 ]; then
   record FAIL flow "not run (--checks-only)"
@@ -89,8 +93,8 @@ fi
 # SIGN-OFF COMMAND
 # Only SIGNOFF PASS passes here. OPEN exits with 0 but is not signed off.
 signoff_log=$checks/signoff.log
-echo "=== signoff: signoff run $config $signoff_args"
-signoff run "$config" $signoff_args 2>&1 | tee "$signoff_log"
+echo "=== signoff: signoff run $config -D final=$final $signoff_args"
+signoff run "$config" -D final="$final" $signoff_args 2>&1 | tee "$signoff_log"
 signoff_status=${PIPESTATUS[0]}
 verdict=$(grep -E '^SIGNOFF [A-Z]+' "$signoff_log" | tail -n 1)
 if [ -z "$verdict" ]; then
@@ -110,15 +114,15 @@ step floorplan "FLOORPLAN CHECK PASSED" \
 # because its window leaves skew and OCV out. With propagated clocks every
 # stage would also count its launch latency.
 step stage_table "STAGE TABLE PASSED" \
-  env RESULTS_DIR="$results" PLACED_ODB="$results/7_eco.odb" PLACED_SDC=constraints/rtu_func.sdc \
+  env RESULTS_DIR="$results" PLACED_ODB="$results/$final.odb" PLACED_SDC=constraints/rtu_func.sdc \
   openroad -no_init -no_splash -exit -threads 2 scripts/stage_table.tcl
 step fanout "FANOUT CHECK PASSED" \
-  env RESULTS_DIR="$results" REPORTS_DIR="$reports" PLACED_ODB="$results/7_eco.odb" \
+  env RESULTS_DIR="$results" REPORTS_DIR="$reports" PLACED_ODB="$results/$final.odb" \
   openroad -no_init -no_splash -exit -threads 2 scripts/check_fanout.tcl
 step scan_shift "check_scan_shift: PASS" \
-  bash scripts/check_scan_shift.sh "$results/7_eco.odb" --out "$checks/scan_shift"
+  bash scripts/check_scan_shift.sh "$results/$final.odb" --out "$checks/scan_shift"
 step vt_mix "check_vt_mix: PASS" \
-  python3 scripts/check_vt_mix.py "$results/7_eco.odb"
+  python3 scripts/check_vt_mix.py "$results/$final.odb"
 step clock_gating "check_clock_gating: PASS" \
   python3 scripts/check_clock_gating.py "$results/1_2_yosys.v"
 step reset_x "check_reset_x: PASS" \

@@ -90,6 +90,15 @@ hold is the worse of SS and FF.
      - 0
      - 19,039 markers after the first iteration
      - 14398 um2, 60%
+   * - first full pass, finished database
+     - 810885f from an empty build folder (RTL 12f72e2)
+     - finish (GDS); ECO stopped
+     - -38.3
+     - -1051
+     - +8.2 ps at FF, +11.4 ps at sign-off
+     - 0
+     - 2 M4 spacing from the router; sign-off DRC sample clean
+     - 14179 um2, 60%
 
 Records:
 
@@ -100,6 +109,9 @@ Records:
 - own_checks.rst: each of the project's own checks failing on a bad input.
 - cts_route.rst: the clock tree with the SRAM clocks hung ahead of the
   registers, its repair, and the routing stages.
+- full_pass.rst: the first build from an empty folder to GDS (commit
+  810885f), the ECO stage's stop, and the whole sign-off run of the finished
+  database; layout_routed.png is its routed layout.
 
 Report excerpts from the design of record (commit cdb457a, built by .ci/run
 from a clean checkout in 16 minutes) are in stage_table.txt, clones.txt and
