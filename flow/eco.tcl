@@ -40,6 +40,93 @@ foreach corner {slow fast} {
   }
 }
 
+# DESIGN RULES
+# Slew and capacitance against Liberty's and the SDC's limits at both
+# corners, as the finished database's parasitics give them. Fanout is not
+# counted here: sta::max_fanout_violation_count crashes this OpenROAD
+# (signal 11 in CheckFanouts::check, seen on the placed database).
+proc design_rule_misses {} {
+  set found {}
+  foreach {name count} [list slew [sta::max_slew_violation_count] \
+      capacitance [sta::max_capacitance_violation_count]] {
+    if {$count > 0} {
+      lappend found "$count $name violations"
+    }
+  }
+  return $found
+}
+lappend misses {*}[design_rule_misses]
+
+# PORT BUFFERS
+# Every port that switches meets a buffer on the block's side. Scan stitching
+# joins the chain ends to scan_out and the cloned flops to scan_en after the
+# flow has buffered the ports, so some of these meet logic directly. Clock
+# ports and outputs that a tie cell drives are left out.
+set ::clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set ::clock_ports [get_full_name $source] 1
+  }
+}
+proc is_buffer {iterm} {
+  set cell [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]]
+  return [expr {$cell ne "NULL" && [get_property $cell is_buffer]}]
+}
+proc unbuffered_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} ||
+        [dict exists $::clock_ports [$bterm getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set logic 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_buffer $iterm]} {
+          incr logic
+        }
+      }
+      if {$logic > 0} {
+        lappend found [$bterm getName]
+      }
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ![is_buffer $driver] &&
+          ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+  }
+  return $found
+}
+set port_misses [unbuffered_ports]
+if {$port_misses ne {}} {
+  lappend misses "[llength $port_misses] ports without a buffer ([join $port_misses {, }])"
+}
+
+# CLOCK-PIN SLEW
+# The specification bounds clock-pin slew at the typical corner, which this
+# session does not load. The clock tree check, run on 6_final at that corner
+# in a session of its own, names the tree cells that drive a clock pin over
+# the bar. It may fail on other items; only the list is read here.
+set root [file dirname [file dirname [file normalize [info script]]]]
+set slew_list $::env(REPORTS_DIR)/7_eco_clock_slew.txt
+file delete -force $slew_list
+catch {exec env CLOCK_CORNER=typical CLOCK_TREE_ODB=$results/6_final.odb \
+  CLOCK_TREE_SPEF=$results/6_final.spef CLOCK_SLEW_DRIVERS=$slew_list \
+  openroad -no_init -no_splash -exit -threads 2 $root/scripts/check_clock_tree.tcl} clock_check
+puts $clock_check
+if {![file readable $slew_list]} {
+  utl::error FLW 973 "the clock tree check at the typical corner wrote no list $slew_list"
+}
+set stream [open $slew_list]
+set clock_drivers [lsearch -all -inline -not [split [read $stream] "\n"] {}]
+close $stream
+if {$clock_drivers ne {}} {
+  lappend misses "clock-pin slew over the bar behind [llength $clock_drivers] tree cells"
+}
+
 # ROUTING VIOLATIONS
 # The nets named in the detailed router's last report get their wires
 # destroyed and are routed again with the repaired ones.
@@ -71,7 +158,7 @@ if {$misses eq {}} {
   foreach extension {odb def v spef gds} {
     file copy -force $results/6_final.$extension $results/7_eco.$extension
   }
-  puts "eco: setup and hold are met at both corners, 6_final copied unchanged to 7_eco"
+  puts "eco: timing, design rules, port buffers, clock-pin slew and routing are clean, 6_final copied unchanged to 7_eco"
   exit
 }
 puts "eco: repairing [join $misses {, }]"
@@ -99,8 +186,94 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Each repair runs on, whatever the one before it gave. A repair that stops
+# with an error is counted as a miss and the ECO goes on with what it made.
+set ::stopped {}
+proc eco_step {name script} {
+  puts "eco: $name"
+  if {[catch {uplevel 1 $script} message]} {
+    puts "eco: $name stopped: $message"
+    lappend ::stopped "$name ($message)"
+  }
+}
+
+# Clock tree cells one size up in their family and threshold voltage, so
+# that the tree keeps its cells' kind and only the slow edges get faster.
+proc next_size {master} {
+  if {![regexp {^([A-Z]+)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> family vt]} {
+    return NULL
+  }
+  set best NULL
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[regexp "^${family}x\[0-9p\]+f?${vt}\$" $name] && ![string match *x1p* $name] &&
+          ![string match *xp* $name] && [sta::find_liberty_cell $name] ne "NULL" &&
+          [$candidate getWidth] > [$master getWidth] &&
+          ($best eq "NULL" || [$candidate getWidth] < [$best getWidth])} {
+        set best $candidate
+      }
+    }
+  }
+  return $best
+}
+foreach name $clock_drivers {
+  set inst [$block findInst $name]
+  set bigger [expr {$inst eq "NULL" ? "NULL" : [next_size [$inst getMaster]]}]
+  if {$bigger eq "NULL"} {
+    lappend ::stopped "clock cell $name has no larger size"
+    continue
+  }
+  puts "eco: clock cell $name [[$inst getMaster] getName] -> [$bigger getName]"
+  $inst swapMaster $bigger
+}
+
+# A buffer beside each unbuffered port, on the port's side of the net.
+set port_buffer [expr {[info exists ::env(ECO_PORT_BUFFER)] ? $::env(ECO_PORT_BUFFER) : "BUFx4_ASAP7_75t_R"}]
+foreach name $port_misses {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($micron)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($micron)}]
+  set cell_name eco_port_[regsub -all {[^A-Za-z0-9]} $name _]
+  eco_step "port buffer $name" {
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
+        -buffer_name $cell_name -net_name ${cell_name}_net
+    } else {
+      insert_buffer -buffer_cell $port_buffer -net [$net getName] -load_pins [get_ports $name] \
+        -location [list $x $y] -buffer_name $cell_name -net_name ${cell_name}_net
+    }
+  }
+}
+
+# The routed database's global routes cannot always be rebuilt into a tree
+# for a net (RSZ-0074 on a flop's output in an earlier run), and only moves
+# that add buffers or clones need that tree. So setup is first repaired by
+# sizing, threshold voltage and pin swaps alone, and the full repair runs
+# only where that leaves a miss. The design rules come first, with a margin
+# of 10% for the difference between the flow's extraction and sign-off's.
+eco_step "design rules" {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
+eco_step "setup by sizing" {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_gate_cloning -verbose
+}
+if {min([sta::worst_slack_scene slow max], [sta::worst_slack_scene fast max]) < 0} {
+  eco_step "setup" {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  }
+}
+# Hold is repaired only where it is missed, since every hold buffer is a
+# net to route again; the flow's margin then applies.
+if {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) < 0} {
+  eco_step "hold" {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }
+}
 
 # LEGALIZATION
 # Every cell that kept its master is locked, so that only new and resized
@@ -225,6 +398,13 @@ foreach corner {slow fast} {
 
 # TIMING AFTER
 corner_report "eco after"
+foreach item [concat $::stopped [design_rule_misses]] {
+  utl::warn FLW 974 "after the ECO: $item"
+}
+set port_misses [unbuffered_ports]
+if {$port_misses ne {}} {
+  utl::warn FLW 975 "after the ECO: ports without a buffer: [join $port_misses {, }]"
+}
 foreach corner {slow fast} {
   foreach side {max min} {
     set worst [sta::worst_slack_scene $corner $side]

@@ -189,6 +189,10 @@ foreach pin [concat [get_fanout -from $input_pins -endpoints_only -flat] \
 set port_pct [expr {[info exists ::env(CLOCK_PORT_PCT)] ? $::env(CLOCK_PORT_PCT) : 5.0}]
 set port_ps [expr {[info exists ::env(CLOCK_PORT_PS)] ? $::env(CLOCK_PORT_PS) : 30.0}]
 set slew_ps [expr {[info exists ::env(CLOCK_SLEW_PS)] ? $::env(CLOCK_SLEW_PS) : 60.0}]
+# With CLOCK_SLEW_DRIVERS set, the tree cells that drive a clock pin over the
+# slew bar are written there, one a line, for the ECO to upsize. The file is
+# written, empty if need be, whenever the clocks are reached.
+set slew_drivers {}
 set sram_arrivals 0
 foreach clock {core_clk apb_clk} {
   lassign [tree_sinks $clock] buffers sinks direct
@@ -250,6 +254,15 @@ foreach clock {core_clk apb_clk} {
       set cell_slew [expr {max($cell_slew, $slew)}]
     }
     incr over [expr {$slew > $slew_ps * 1e-12}]
+    if {$slew > $slew_ps * 1e-12} {
+      set split [string last / $sink]
+      set iterm [[$block findInst [string range $sink 0 [expr {$split - 1}]]] findITerm \
+        [string range $sink [expr {$split + 1}] end]]
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set slew_drivers [[$driver getInst] getName] 1
+      }
+    }
   }
   # The specification bounds clock-pin slew at the typical corner. The slow
   # and fast corners print it without a bar.
@@ -273,6 +286,14 @@ foreach clock {core_clk apb_clk} {
   }
 }
 check {$sram_arrivals == [llength $srams]} "$sram_arrivals SRAM clock pins with an arrival"
+if {[info exists ::env(CLOCK_SLEW_DRIVERS)]} {
+  set stream [open $::env(CLOCK_SLEW_DRIVERS) w]
+  foreach name [dict keys $slew_drivers] {
+    puts $stream $name
+  }
+  close $stream
+  puts "[dict size $slew_drivers] tree cells drive clock pins over $slew_ps ps: $::env(CLOCK_SLEW_DRIVERS)"
+}
 
 # UTILIZATION
 # Taps count as cells, and fill and decap cells are left out.
