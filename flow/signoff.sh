@@ -119,6 +119,9 @@ step stage_table "STAGE TABLE PASSED" \
 step fanout "FANOUT CHECK PASSED" \
   env RESULTS_DIR="$results" REPORTS_DIR="$reports" PLACED_ODB="$results/$final.odb" \
   openroad -no_init -no_splash -exit -threads 2 scripts/check_fanout.tcl
+# The clock tree check times each corner in a session of its own and fails
+# the target when any corner fails.
+step clock_tree "" make --no-print-directory clock-tree FINAL="$final"
 step scan_shift "check_scan_shift: PASS" \
   bash scripts/check_scan_shift.sh "$results/$final.odb" --out "$checks/scan_shift"
 step vt_mix "check_vt_mix: PASS" \

@@ -99,6 +99,24 @@ hold is the worse of SS and FF.
      - 0
      - 2 M4 spacing from the router; sign-off DRC sample clean
      - 14179 um2, 60%
+   * - second build, finished database
+     - 5a22cf7 from an empty build folder; judged by make signoff at 869dca8
+     - finish (GDS), views, sign-off
+     - -38.3
+     - -1051
+     - +8.2 ps at FF, +11.4 ps at sign-off
+     - 0
+     - as the first full pass
+     - 14179 um2, 60%
+   * - ECO of that database
+     - 869dca8
+     - 7_eco, not used
+     - -44.5
+     - -1453
+     - -4.9 ps at FF
+     - 0
+     - 886 router violations
+     - not read
 
 Records:
 
@@ -112,6 +130,9 @@ Records:
 - full_pass.rst: the first build from an empty folder to GDS (commit
   810885f), the ECO stage's stop, and the whole sign-off run of the finished
   database; layout_routed.png is its routed layout.
+- eco_pass.rst: the second build from an empty folder, the ECO stage's run
+  and why its database is not used, ``make signoff FINAL=6_final`` to its
+  end with its summary, and where the IR drop comes from.
 
 Report excerpts from the design of record (commit cdb457a, built by .ci/run
 from a clean checkout in 16 minutes) are in stage_table.txt, clones.txt and
