@@ -76,3 +76,10 @@ max = 128
 [[goal]]
 figure = "bench_latency_cycles"        # last buffer read to cost at the port
 max = 29
+
+# OUTLINE
+# Fixed at RTL freeze from the first full pass: a die of 197.424 x 124.2 um
+# (1.6:1, 54% starting utilization of cells and SRAMs over the core).
+[[goal]]
+figure = "die_area_um2"
+max = 24520.1
