@@ -1,10 +1,15 @@
 # CLOCK TREE
+# The stock arguments, and levels balanced across the clock gates, so that a
+# gated branch gets as many buffer levels as the ungated tree beside it.
 export PRE_CTS_TCL            = $(BLOCK_FLOW)/pre_cts.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_FLOW)/post_cts.tcl
 export POST_CTS_SDC           = $(SDC_FILE)
 
-# Hold is repaired to 15 ps above the SDC's 8 ps uncertainty at both corners:
-# the flow's extraction differs from sign-off's by a few ps, and a block's
-# hold reads 4 to 6 ps worse in flat timing at the top than alone.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 10 ps above the SDC's 8 ps uncertainty at both corners,
+# for the 4 to 6 ps by which a block's hold reads worse in flat timing at the
+# top. A margin of 15 padded nearly every scan hop (3,808 hold cells, most of
+# them between one flop's QN and the next one's SI); the ECO stage repairs
+# whatever hold the routed database's extraction still misses.
+export HOLD_SLACK_MARGIN = 10

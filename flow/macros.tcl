@@ -1,7 +1,9 @@
 # SRAM STACKS
 # Side 0 stands at the west edge, mirrored so that its pins face east, and
 # side 1 at the east edge with its pins facing west. In each stack bank 0 is
-# on top, flush with the core's top edge, and bank 1 abuts it from below.
+# on top, flush with the core's top edge, and bank 1 stands below it with a
+# channel of both macros' halos between them. Abutted, the pin wires at one
+# macro's edge had no spacing to the next macro's pins and obstruction.
 # place_macro snaps each macro so that its M4 pins lie on tracks (y on a
 # 0.048 um grid); the core height is chosen so that this snap is a no-op.
 set block [ord::get_db_block]
@@ -19,8 +21,9 @@ proc sram {side bank} {
 set macro_width  [[[sram 0 0] getMaster] getWidth]
 set macro_height [[[sram 0 0] getMaster] getHeight]
 
+set channel [expr {2 * round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
 set upper_y [expr {[$core yMax] - $macro_height}]
-set lower_y [expr {$upper_y - $macro_height}]
+set lower_y [expr {$upper_y - $channel - $macro_height}]
 set west_x  [$core xMin]
 set east_x  [expr {[$core xMax] - $macro_width}]
 

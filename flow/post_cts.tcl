@@ -6,6 +6,164 @@ set ::clock_tree_built 1
 read_sdc $::env(POST_CTS_SDC)
 estimate_parasitics -placement
 
+# LEAVES
+# The tree builder can hang a register straight on an upper-level buffer
+# beside the buffers that it drives. One such pin (u_pass/pass_out_valid on a
+# BUFx24 of the third level) had 62.8 ps of clock slew at the typical corner
+# against 60. Every register clock pin on such a net is moved to the leaf
+# below it whose driver is nearest, so all registers hang on leaves.
+proc tree_loads {net} {
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|CLKBUF)} $master] && [$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend buffers [[$inst findITerm Y] getNet]
+    } elseif {[regexp {^(SDFH|DFF|DHL|DLL)} $master]} {
+      lappend registers $iterm
+    }
+  }
+  return [list $buffers $registers]
+}
+
+proc leaves_below {net} {
+  set leaves {}
+  set pending [lindex [tree_loads $net] 0]
+  while {[llength $pending]} {
+    set pending [lassign $pending below]
+    set buffers [lindex [tree_loads $below] 0]
+    if {$buffers eq {}} {
+      lappend leaves $below
+    } else {
+      lappend pending {*}$buffers
+    }
+  }
+  return $leaves
+}
+
+set moved 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [tree_loads $net] buffers registers
+  if {$buffers eq {} || $registers eq {}} {
+    continue
+  }
+  set leaves [leaves_below $net]
+  foreach iterm $registers {
+    set box [[$iterm getInst] getBBox]
+    set best {}
+    foreach leaf $leaves {
+      set driver_box [[[$leaf getFirstOutput] getInst] getBBox]
+      set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $leaf $distance]
+      }
+    }
+    if {$best eq {}} {
+      continue
+    }
+    puts "clock leaf: [[$iterm getInst] getName] moved from [$net getName] to [[lindex $best 0] getName]"
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    incr moved
+  }
+}
+utl::info FLW 945 "Moved $moved register clock pins from upper tree levels to leaves."
+estimate_parasitics -placement
+
+# GATE BALANCE
+# The registers behind each clock gate are held to the mean latency of all
+# registers at the slow corner. A branch more than 10 ps early gets delay
+# buffers ahead of its gate, about 20 ps each; one more than 30 ps late has
+# its gate moved one level up the tree, about 40 ps earlier.
+proc gate_registers {gate} {
+  set found {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [tree_loads $net] buffers registers
+    lappend pending {*}$buffers
+    foreach iterm $registers {
+      lappend found [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $found
+}
+
+proc gate_means {} {
+  lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
+  set latency {}
+  dict for {pin corners} $register_pins {
+    dict set latency [string map {\\ {}} [get_full_name $pin]] [dict get $corners slow]
+  }
+  set means {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set values {}
+    foreach name [gate_registers $inst] {
+      if {[dict exists $latency $name]} {
+        lappend values [dict get $latency $name]
+      }
+    }
+    if {$values ne {}} {
+      dict set means [$inst getName] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  return [list [dict get $register_means slow] $means]
+}
+
+proc spread {means} {
+  set values [dict values $means]
+  return [format "%.1f to %.1f ps" [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
+}
+
+set block [ord::get_db_block]
+lassign [gate_means] target means
+set delay_buffer BUFx4_ASAP7_75t_L
+set delayed 0
+set raised 0
+dict for {name mean} $means {
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  set offset [expr {($target - $mean) * 1e12}]
+  if {$offset > 10} {
+    set box [$gate getBBox]
+    for {set index 0} {$index < round($offset / 20.0)} {incr index} {
+      set stem [regsub -all {[^A-Za-z0-9]} $name _]_delay_$index
+      insert_buffer -buffer_cell $delay_buffer -net [[$clock_pin getNet] getName] \
+        -load_pins [get_pins $name/CLK] -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name $stem -net_name ${stem}_net
+      [$clock_pin getNet] setSigType CLOCK
+    }
+    incr delayed
+  } elseif {$offset < -30} {
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    incr raised
+  }
+}
+estimate_parasitics -placement
+set before [spread $means]
+lassign [gate_means] target means
+utl::info FLW 946 [format "Clock gates: %d delayed, %d moved up; gated branch means %s before, %s after, against the registers' mean of %.1f ps (slow)" \
+  $delayed $raised $before [spread $means] [expr {$target * 1e12}]]
+
 # SRAM CLOCKS
 # The fakeram inputs need 50 ps of hold at every corner, plus the 8 ps hold
 # uncertainty, so each SRAM is clocked at least 60 ps ahead of the registers'

@@ -187,3 +187,59 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 utl::info FLW 952 "Stitched $chain_count chains over $total flops ([llength $apb_flops] on apb_clk)."
+
+# PORT BUFFERS
+# The flow buffers the ports before this step, so the nets that stitching
+# hands to scan_in and scan_out, and scan_en with its new loads, meet logic
+# directly. Each gets a buffer beside its pin, as every other port has.
+proc meets_logic {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && ![is_buffer_cell [$driver getInst]]}]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_buffer_cell [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_buffer_cell {inst} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  return [expr {$cell ne "NULL" && [get_property $cell is_buffer]}]
+}
+
+# insert_buffer refuses to run without a parasitics estimate (EST-0104).
+estimate_parasitics -placement
+set port_buffer BUFx4_ASAP7_75t_R
+set core [$block getCoreArea]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[\d+\]$|^scan_en$} [$bterm getName]] || ![meets_logic $bterm]} {
+    continue
+  }
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set cell_name scan_port_[regsub -all {[^A-Za-z0-9]} $name _]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] -location [list $x $y] \
+      -buffer_name $cell_name -net_name ${cell_name}_net
+  } else {
+    insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] -load_pins [get_ports $name] \
+      -location [list $x $y] -buffer_name $cell_name -net_name ${cell_name}_net
+  }
+  incr buffered
+}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[\d+\]$|^scan_en$} [$bterm getName]] && [meets_logic $bterm]} {
+    utl::error FLW 953 "[$bterm getName] still meets logic without a buffer"
+  }
+}
+utl::info FLW 954 "Buffered $buffered scan ports."

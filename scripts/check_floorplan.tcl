@@ -147,7 +147,9 @@ foreach side {0 1} orientation {MY R0} {
       [$halo xMax] >= round($halo_x * $dbu) && [$halo yMax] >= round($halo_y * $dbu)} "[$inst getName] halo of at least $halo_x x $halo_y um"
   }
   check {[$upper_box yMax] == [$core yMax]} "side $side stack flush with the core top ([um [$upper_box yMax]] vs [um [$core yMax]])"
-  check {[$lower_box yMax] == [$upper_box yMin] && [$lower_box xMin] == [$upper_box xMin]} "side $side macros abut"
+  set channel [expr {[$upper_box yMin] - [$lower_box yMax]}]
+  check {$channel >= 2 * round($halo_y * $dbu) && [$lower_box xMin] == [$upper_box xMin]} \
+    "side $side macros aligned, [um $channel] um apart (at least both halos, [expr {2 * $halo_y}] um)"
   if {$side == 0} {
     check {[$upper_box xMin] == [$core xMin]} "side 0 stack flush with the west edge"
   } else {
@@ -396,13 +398,33 @@ foreach inst [$block getInsts] {
 }
 check {[llength $chained] == $scan_flops && [llength [lsort -unique $chained]] == $scan_flops} \
   "[llength $chained] chain places for $scan_flops scan flops"
+# A spare flop stays off the chains: its clock is tied low and its output
+# drives nothing until a metal change uses it.
+proc is_spare_flop {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set output [[$inst findITerm QN] getNet]
+  if {$clock eq "NULL" || $output ne "NULL"} {
+    return 0
+  }
+  set driver [$clock getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]}]
+}
 set plain 0
+set spares 0
 foreach inst [$block getInsts] {
   if {[is_flop $inst] && ![string match SDFH* [[$inst getMaster] getName]] && $inst ni $synchronizers} {
-    incr plain
+    if {[is_spare_flop $inst]} {
+      incr spares
+    } else {
+      incr plain
+    }
   }
 }
-check {$plain == 0} "$plain flops off the chains besides the reset synchronizers"
+check {$plain == 0} "$plain flops off the chains besides the reset synchronizers and $spares spare flops"
+check {$spares > 0} "$spares spare flops, each with its clock tied low and its output free"
 
 if {$failures > 0} {
   puts "FLOORPLAN CHECK FAILED ($failures)"

@@ -127,27 +127,46 @@ reason = "The slave starts an access on apb_psel alone, ignores the protection t
 # POWER
 # The chip's bumps stand on a 50 um pitch for each rail, VDD at (25 + 50i,
 # 25 + 50j) um from the die's origin and VSS offset from them by 25 um in both
-# directions, which gives eight VDD and six VSS bumps over this die. Each bump
-# is taken onto the nearest M9 strap of its rail (the straps of one rail stand
-# 21.6 um apart, so it moves by at most 10.8 um) and feeds that strap at five
-# points, 4 um apart, under its 16 um pad. One line below is one bump.
+# directions, which gives eight VDD and six VSS bumps over this die. Each bump's
+# 16 um pad feeds every M9 strap of its rail that lies wholly under it (two or
+# three of the 2 um straps on a 6 um pitch), at five points 4 um apart along
+# the strap. The lists are printed by scripts/bump_sources.tcl from the
+# floorplan's straps.
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 29.88, 17.0], ["M9", 29.88, 21.0], ["M9", 29.88, 25.0], ["M9", 29.88, 29.0], ["M9", 29.88, 33.0],
-  ["M9", 73.08, 17.0], ["M9", 73.08, 21.0], ["M9", 73.08, 25.0], ["M9", 73.08, 29.0], ["M9", 73.08, 33.0],
-  ["M9", 116.28, 17.0], ["M9", 116.28, 21.0], ["M9", 116.28, 25.0], ["M9", 116.28, 29.0], ["M9", 116.28, 33.0],
-  ["M9", 181.08, 17.0], ["M9", 181.08, 21.0], ["M9", 181.08, 25.0], ["M9", 181.08, 29.0], ["M9", 181.08, 33.0],
-  ["M9", 29.88, 67.0], ["M9", 29.88, 71.0], ["M9", 29.88, 75.0], ["M9", 29.88, 79.0], ["M9", 29.88, 83.0],
-  ["M9", 73.08, 67.0], ["M9", 73.08, 71.0], ["M9", 73.08, 75.0], ["M9", 73.08, 79.0], ["M9", 73.08, 83.0],
-  ["M9", 116.28, 67.0], ["M9", 116.28, 71.0], ["M9", 116.28, 75.0], ["M9", 116.28, 79.0], ["M9", 116.28, 83.0],
-  ["M9", 181.08, 67.0], ["M9", 181.08, 71.0], ["M9", 181.08, 75.0], ["M9", 181.08, 79.0], ["M9", 181.08, 83.0]
+  ["M9", 23.080, 17.0], ["M9", 23.080, 21.0], ["M9", 23.080, 25.0], ["M9", 23.080, 29.0], ["M9", 23.080, 33.0],
+  ["M9", 29.080, 17.0], ["M9", 29.080, 21.0], ["M9", 29.080, 25.0], ["M9", 29.080, 29.0], ["M9", 29.080, 33.0],
+  ["M9", 23.080, 67.0], ["M9", 23.080, 71.0], ["M9", 23.080, 75.0], ["M9", 23.080, 79.0], ["M9", 23.080, 83.0],
+  ["M9", 29.080, 67.0], ["M9", 29.080, 71.0], ["M9", 29.080, 75.0], ["M9", 29.080, 79.0], ["M9", 29.080, 83.0],
+  ["M9", 71.080, 17.0], ["M9", 71.080, 21.0], ["M9", 71.080, 25.0], ["M9", 71.080, 29.0], ["M9", 71.080, 33.0],
+  ["M9", 77.080, 17.0], ["M9", 77.080, 21.0], ["M9", 77.080, 25.0], ["M9", 77.080, 29.0], ["M9", 77.080, 33.0],
+  ["M9", 71.080, 67.0], ["M9", 71.080, 71.0], ["M9", 71.080, 75.0], ["M9", 71.080, 79.0], ["M9", 71.080, 83.0],
+  ["M9", 77.080, 67.0], ["M9", 77.080, 71.0], ["M9", 77.080, 75.0], ["M9", 77.080, 79.0], ["M9", 77.080, 83.0],
+  ["M9", 119.080, 17.0], ["M9", 119.080, 21.0], ["M9", 119.080, 25.0], ["M9", 119.080, 29.0], ["M9", 119.080, 33.0],
+  ["M9", 125.080, 17.0], ["M9", 125.080, 21.0], ["M9", 125.080, 25.0], ["M9", 125.080, 29.0], ["M9", 125.080, 33.0],
+  ["M9", 131.080, 17.0], ["M9", 131.080, 21.0], ["M9", 131.080, 25.0], ["M9", 131.080, 29.0], ["M9", 131.080, 33.0],
+  ["M9", 119.080, 67.0], ["M9", 119.080, 71.0], ["M9", 119.080, 75.0], ["M9", 119.080, 79.0], ["M9", 119.080, 83.0],
+  ["M9", 125.080, 67.0], ["M9", 125.080, 71.0], ["M9", 125.080, 75.0], ["M9", 125.080, 79.0], ["M9", 125.080, 83.0],
+  ["M9", 131.080, 67.0], ["M9", 131.080, 71.0], ["M9", 131.080, 75.0], ["M9", 131.080, 79.0], ["M9", 131.080, 83.0],
+  ["M9", 173.080, 17.0], ["M9", 173.080, 21.0], ["M9", 173.080, 25.0], ["M9", 173.080, 29.0], ["M9", 173.080, 33.0],
+  ["M9", 179.080, 17.0], ["M9", 179.080, 21.0], ["M9", 179.080, 25.0], ["M9", 179.080, 29.0], ["M9", 179.080, 33.0],
+  ["M9", 173.080, 67.0], ["M9", 173.080, 71.0], ["M9", 173.080, 75.0], ["M9", 173.080, 79.0], ["M9", 173.080, 83.0],
+  ["M9", 179.080, 67.0], ["M9", 179.080, 71.0], ["M9", 179.080, 75.0], ["M9", 179.080, 79.0], ["M9", 179.080, 83.0]
 ]
 sources.VSS = [
-  ["M9", 48.28, 42.0], ["M9", 48.28, 46.0], ["M9", 48.28, 50.0], ["M9", 48.28, 54.0], ["M9", 48.28, 58.0],
-  ["M9", 91.48, 42.0], ["M9", 91.48, 46.0], ["M9", 91.48, 50.0], ["M9", 91.48, 54.0], ["M9", 91.48, 58.0],
-  ["M9", 156.28, 42.0], ["M9", 156.28, 46.0], ["M9", 156.28, 50.0], ["M9", 156.28, 54.0], ["M9", 156.28, 58.0],
-  ["M9", 48.28, 92.0], ["M9", 48.28, 96.0], ["M9", 48.28, 100.0], ["M9", 48.28, 104.0], ["M9", 48.28, 108.0],
-  ["M9", 91.48, 92.0], ["M9", 91.48, 96.0], ["M9", 91.48, 100.0], ["M9", 91.48, 104.0], ["M9", 91.48, 108.0],
-  ["M9", 156.28, 92.0], ["M9", 156.28, 96.0], ["M9", 156.28, 100.0], ["M9", 156.28, 104.0], ["M9", 156.28, 108.0]
+  ["M9", 44.080, 42.0], ["M9", 44.080, 46.0], ["M9", 44.080, 50.0], ["M9", 44.080, 54.0], ["M9", 44.080, 58.0],
+  ["M9", 50.080, 42.0], ["M9", 50.080, 46.0], ["M9", 50.080, 50.0], ["M9", 50.080, 54.0], ["M9", 50.080, 58.0],
+  ["M9", 56.080, 42.0], ["M9", 56.080, 46.0], ["M9", 56.080, 50.0], ["M9", 56.080, 54.0], ["M9", 56.080, 58.0],
+  ["M9", 44.080, 92.0], ["M9", 44.080, 96.0], ["M9", 44.080, 100.0], ["M9", 44.080, 104.0], ["M9", 44.080, 108.0],
+  ["M9", 50.080, 92.0], ["M9", 50.080, 96.0], ["M9", 50.080, 100.0], ["M9", 50.080, 104.0], ["M9", 50.080, 108.0],
+  ["M9", 56.080, 92.0], ["M9", 56.080, 96.0], ["M9", 56.080, 100.0], ["M9", 56.080, 104.0], ["M9", 56.080, 108.0],
+  ["M9", 98.080, 42.0], ["M9", 98.080, 46.0], ["M9", 98.080, 50.0], ["M9", 98.080, 54.0], ["M9", 98.080, 58.0],
+  ["M9", 104.080, 42.0], ["M9", 104.080, 46.0], ["M9", 104.080, 50.0], ["M9", 104.080, 54.0], ["M9", 104.080, 58.0],
+  ["M9", 98.080, 92.0], ["M9", 98.080, 96.0], ["M9", 98.080, 100.0], ["M9", 98.080, 104.0], ["M9", 98.080, 108.0],
+  ["M9", 104.080, 92.0], ["M9", 104.080, 96.0], ["M9", 104.080, 100.0], ["M9", 104.080, 104.0], ["M9", 104.080, 108.0],
+  ["M9", 146.080, 42.0], ["M9", 146.080, 46.0], ["M9", 146.080, 50.0], ["M9", 146.080, 54.0], ["M9", 146.080, 58.0],
+  ["M9", 152.080, 42.0], ["M9", 152.080, 46.0], ["M9", 152.080, 50.0], ["M9", 152.080, 54.0], ["M9", 152.080, 58.0],
+  ["M9", 146.080, 92.0], ["M9", 146.080, 96.0], ["M9", 146.080, 100.0], ["M9", 146.080, 104.0], ["M9", 146.080, 108.0],
+  ["M9", 152.080, 92.0], ["M9", 152.080, 96.0], ["M9", 152.080, 100.0], ["M9", 152.080, 104.0], ["M9", 152.080, 108.0]
 ]
