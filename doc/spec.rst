@@ -308,14 +308,24 @@ Floorplan
 ---------
 
 The core is a rectangle of 1.6:1 width to height, sized at 54% starting
-utilization from the first synthesis. The cells after the scan swap take
-about 6,553 um2 and the SRAMs 4 x 33.25 x 46.8 um = 6,224 um2, so the core is
-195.264 x 122.04 um (3616 sites by 452 rows, 23,830 um2, 53.6%) and the die
-197.424 x 124.2 um. Taps, repair and cloning bring placement to 56%.
+utilization from the first synthesis:
+
+- The first synthesis gave 6,196 um2 of standard cells, and 6,553 um2 once
+  the flops are swapped for scan flops. The four SRAMs take
+  4 x 33.25 x 46.8 um = 6,224 um2, so cells and SRAMs take 12,777 um2.
+- At 54% that needs 23,661 um2 of core, which is 194.6 x 121.6 um at 1.6:1.
+- We round up to whole sites (0.054 um) and rows (0.27 um), with a row count
+  of 4 modulo 8 so that a macro flush with the core's top edge has its pins on
+  the M4 tracks. That gives 452 rows and 3616 sites, a core of
+  195.264 x 122.04 um (23,830 um2, 1.6:1 exactly, 53.6%).
+- The die adds 1.08 um on every side and is 197.424 x 124.2 um.
+
+Taps, repair and cloning bring placement to 56%.
 
 - The SRAMs stand in two stacks of two, flush with the top of the core. Side 0
   is at the west edge, flipped (MY) so its pins face east, and side 1 is at the
-  east edge, unflipped, with pins facing west. The two macros of a stack abut.
+  east edge, unflipped, with pins facing west. Bank 0 of each stack is on top,
+  and bank 1 stands below it with a channel of 2.16 um between them.
 - Each stack's pin edge faces a column of its own logic: read data, write data
   and address registers, and a strip for the hold buffers that the macro inputs
   may need.
@@ -325,6 +335,16 @@ about 6,553 um2 and the SRAMs 4 x 33.25 x 46.8 um = 6,224 um2, so the core is
   its pins in the lowest part of the west and east edges. Its first register
   stage is fenced under the west stack and its second under the east stack,
   which keeps the bus off the tracks of the transform adder trees.
+
+The channel between the two macros of a stack is the sum of their halos,
+2 x 1.08 um. On the first floorplan the macros abutted, and the M4 wires at the
+pins along the lower edge of bank 0 had no room beside the pins and
+obstruction of bank 1. The router left two M4 spacing violations on that line
+(y = 76.344 um), one in each stack. With both halos kept whole, no row enters
+the channel and the pin wires of both macros have 2.16 um to leave in. The
+channel is 45 M4 pitches of 0.048 um, so the pins of bank 1 stay on the M4
+tracks. A stack is then 2 x 46.8 + 2.16 = 95.76 um tall, which leaves 26.28 um
+of core under it for the pass-through stages and the logic of the south edge.
 
 RTL freeze
 ----------
