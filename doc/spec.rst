@@ -337,10 +337,10 @@ Taps, repair and cloning bring placement to 56%.
   which keeps the bus off the tracks of the transform adder trees.
 
 The channel between the two macros of a stack is the sum of their halos,
-2 x 1.08 um. On the first floorplan the macros abutted, and the M4 wires at the
-pins along the lower edge of bank 0 had no room beside the pins and
-obstruction of bank 1. The router left two M4 spacing violations on that line
-(y = 76.344 um), one in each stack. With both halos kept whole, no row enters
+2 x 1.08 um. On the first floorplan the macros abutted, and the M4 wire of a
+read data pin next to the shared edge had no room beside the pins and
+obstruction of the other macro. The router left two M4 spacing violations
+there (y = 76.344 um), one in each stack. With both halos kept whole, no row enters
 the channel and the pin wires of both macros have 2.16 um to leave in. The
 channel is 45 M4 pitches of 0.048 um, so the pins of bank 1 stay on the M4
 tracks. A stack is then 2 x 46.8 + 2.16 = 95.76 um tall, which leaves 26.28 um
