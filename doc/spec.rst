@@ -366,12 +366,107 @@ M7, M8 and M9 for distribution. M8 and M9 carry power only, and signals route
 on M2 to M7. The SRAMs' M4 supply pins are crossed by M5 straps in a macro
 grid. The supply pins of the block are the M9 straps.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch of a VDD and VSS pair (um)
+   * - M1, M2
+     - horizontal, on the row edges
+     - 0.018
+     -
+     - 0.54
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+   * - M5 over each SRAM
+     - vertical
+     - 0.12
+     - 0.072
+     - 2.7
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+   * - M7
+     - vertical
+     - 0.608
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal
+     - 2.0
+     - 1.0
+     - 6.0
+   * - M9
+     - vertical
+     - 2.0
+     - 1.0
+     - 6.0
+
+The M6 to M7 vias are arrays at a 0.078 um cut pitch and the M8 to M9 vias at
+0.114 um. The tool's default V6 arrays stand 34 nm apart where the rules want
+45 nm, and its default V8 arrays break the GDS wire check.
+
+On the first floorplan M7 was 0.544 um wide and M8 and M9 were 1.6 um straps
+on a 21.6 um pitch. That grid gave a static drop of 2.99% on VDD and 3.60% on
+VSS against the limit of 2%, and about 70% of the resistive loss lay in M8 and
+M9 (run record "Second build from an empty folder, ECO and make signoff",
+section "IR drop, where it comes from").
+
+Strap widths
+~~~~~~~~~~~~
+
+We sized M8 and M9 from that drop. The figures below are an estimate, and the
+sign-off IR run on the second floorplan decides.
+
+- The workload draws 51.7 mW, which is 74 mA per rail at the typical corner's
+  0.7 V. The 2% limit is 14 mV. Spread over the bumps, each of the 8 VDD bumps
+  carries about 9.2 mA and each of the 6 VSS bumps about 12.3 mA.
+- A rail's straps on one layer act as a sheet of the layer's sheet resistance
+  times pitch over width. Sign-off's IR analysis takes 0.401 ohm/sq for M7 to
+  M9, so the old straps gave 0.401 x 21.6 / 1.6 = 5.4 ohm/sq, and a 16 um pad
+  landed on a single strap.
+- On VSS, the grid below M8 gave about 30% of 3.60%, or 1.1%. To bring VSS
+  under 2%, M8 and M9 must give at most 0.9% where they gave 2.5%, so their
+  sheet must fall at least 2.7 times.
+- M8 allows straps up to 2.0 um wide (MAXWIDTH), and straps of 1 um or wider
+  over 1.8 um of parallel run need 1.0 um of spacing. The densest grid is
+  therefore 2.0 um straps, 1.0 um apart, on a 6.0 um pitch for a VDD and VSS
+  pair. Each rail covers a third of the layer, and its sheet is
+  0.401 x 6.0 / 2.0 = 1.2 ohm/sq, 4.5 times lower. M9 gets the same straps.
+- A pad now covers two or three whole straps of its rail instead of one.
+- The V8 cuts take 6.3 ohm each in the analysis. Where two 2 um straps cross,
+  about 17 x 17 cuts at the 0.114 um pitch give about 0.02 ohm, under 0.1 mV
+  for a bump's current shared over the crossings under its pad.
+- Scaling the M8 and M9 share of the drop by 4.5, and the M7 share by
+  0.544 / 0.608 for the wider M7, gives about 1.3% on VDD and 1.6% on VSS.
+  This takes each layer's share of the loss as its share of the drop, which is
+  only a guide.
+
+Bump model
+~~~~~~~~~~
+
 The static IR drop is judged with sources standing in for the chip's bump
-array: bumps on a 50 um pitch per rail, each modelled as points along the M9
-straps under a 16 um pad. The fakeram Liberty gives about 3.0 mW for each SRAM
-clocked every cycle (1.345 pJ on each edge), which is more than the 2.0 mW at
-full read rate that the specification assumes, so nothing is added for the
-macros and the drop figure is conservative. The limit is 2% per rail.
+array. The bumps stand on a 50 um pitch for each rail, VDD at
+(25 + 50i, 25 + 50j) um from the die's origin and VSS offset from them by
+25 um in both directions. That gives 8 VDD and 6 VSS bumps over the die. Each
+bump has a 16 um pad, which feeds every M9 strap of its rail that lies wholly
+under it (two or three straps) at five points 4 um apart along the strap.
+scripts/bump_sources.tcl prints the source lists of the sign-off
+configuration from the floorplan's straps, and stops if a pad covers no
+strap of its rail.
+
+The fakeram Liberty gives about 3.0 mW for each SRAM clocked every cycle
+(1.345 pJ on each edge), which is more than the 2.0 mW at full read rate that
+the specification assumes, so nothing is added for the macros and the drop
+figure is conservative. The limit is 2% per rail.
 
 Budgets
 -------
