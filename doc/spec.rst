@@ -281,15 +281,78 @@ The block has full scan on 12 chains with lengths within 5% of each other.
 ASAP7 scan flops (SDFH) have no asynchronous reset and give QN only, so the
 flow swaps the flops after synthesis and stitches the chains by location after
 global placement, and each chain inverts. The few ``apb_clk`` flops sit at the
-head of one chain behind a lockup latch. Only the reset synchronizer flops stay
-off the chains. In ``shift`` mode both clock ports run at 100 MHz in phase
-from the tester and are timed as one synchronous pair.
+head of one chain behind a lockup latch. Only the reset synchronizer flops and
+the spare flops stay off the chains. In ``shift`` mode both clock ports run at
+100 MHz in phase from the tester and are timed as one synchronous pair.
+
+The flow buffers the ports before the chains exist, so stitching then puts a
+BUFx4 beside the pin of every scan port that it connects: the 12 ``scan_in``
+ports, the 12 ``scan_out`` ports and ``scan_en``, 25 in all. Without them the
+first floorplan left ``scan_en`` and three chain ends meeting logic at the
+port.
 
 Every register bank with a load enable sits behind an ``rtu_clock_gate``
 (enable from the bank's load condition, test enable from ``scan_en``). That
 covers the transpose entries, the pipeline stages gated by their valid, the
 queue entries, the registers, the counters, the write data and the
 pass-through data stages.
+
+Clock tree
+----------
+
+The tree builder runs from the placed design with the stock settings and
+``-balance_levels``, with steps of our own before and after it. On the first
+floorplan the worst setup path, from the row pass into the transpose buffer,
+was launched 370 ps after the edge (late-derated) and captured 319 ps after it
+(early-derated), because the two gated branches stood at different depths. The
+tree thus took 51 ps from a full stage. The steps below hold every gated
+branch to the registers' mean instead.
+
+- Before the tree, each clock gate is moved to the centre of the registers
+  that it drives. Global placement pulls a gate towards its enable logic, up
+  to 42 um from its registers, and the branch below it then needs an extra
+  level.
+- ``-balance_levels`` asks for as many levels under a gate as in the ungated
+  tree beside it. This OpenROAD reported the option as obsolete (CTS-0132) in
+  the first full pass, so the balancing step below is the one that we count
+  on.
+- After the tree, every register hung directly on an upper-level buffer,
+  beside the buffers that it drives, is moved to the nearest leaf below it.
+  On the first floorplan ``u_pass/pass_out_valid`` hung on a BUFx24 of the
+  third level, with 62.8 ps of clock-pin slew at TT against 60 ps.
+- Each gated branch is then brought to the mean latency of all registers at
+  SS. A branch more than 10 ps early gets delay buffers (BUFx4, about 20 ps
+  each) ahead of its gate, and one more than 30 ps late has its gate moved one
+  level up the tree, which makes it about 40 ps earlier.
+
+The SRAM clock pins are taken off the tree before it is built and hung on the
+ungated ``core_clk`` tree after it, each through a buffer of its own at the
+pin, clocked ahead of the registers' mean. The offset follows from the macro's
+hold:
+
+- The fakeram inputs need 50 ps of hold at every corner, and the hold
+  uncertainty adds 8 ps, so an SRAM must be clocked at least 58 ps ahead of
+  the registers that drive it. We take 60 ps.
+- The offset is made of buffer and wire delay, which shrinks at FF. A 60 ps
+  offset set at SS would be about 34 ps at FF, so the offset is set at FF,
+  where it is at least 60 ps and about 110 ps at SS.
+- The flow aims at 75 ps at FF and accepts 60 to 110 ps. The upper end bounds
+  the setup time that the address and write data paths give up. These paths
+  are short, and the read path into R gains the offset.
+
+Repair margins
+--------------
+
+- Hold is repaired to 10 ps above the 8 ps hold uncertainty at both corners.
+  That covers the 4 to 6 ps by which a block's hold reads worse in flat timing
+  at the top than alone. The first full pass used 15 ps, which padded nearly
+  every scan hop (3,808 hold cells on its routed database, most of them between
+  one flop's QN and the next one's SI). The ECO stage repairs whatever hold the
+  routed database's extraction still misses.
+- Slew and capacitance are repaired with a margin of 20% from placement on.
+  Sign-off's extraction read slews up to 9% above the flow's estimate on the
+  first floorplan (347 ps against the 320 ps limit at the inputs of the
+  pass-through bus's second stage).
 
 Size
 ----
@@ -468,6 +531,54 @@ The fakeram Liberty gives about 3.0 mW for each SRAM clocked every cycle
 the specification assumes, so nothing is added for the macros and the drop
 figure is conservative. The limit is 2% per rail.
 
+Spare cells
+-----------
+
+A metal-only change after release needs cells in the base layers. Once global
+placement has settled and the chains are stitched, the flow places a group of
+spare cells at the centre of each cell of a 10 x 8 grid over the core. The 24
+grid points that fall inside an SRAM or its halo get none, which leaves 56
+groups. Every group holds the cells below, all LVT, 11 cells a group and 616
+in all, about 1% of the block's cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Instance names
+   * - TIELOx1_ASAP7_75t_L
+     - 1
+     - ``spare_R_C_tie``
+   * - INVx2_ASAP7_75t_L
+     - 2
+     - ``spare_R_C_inv_0``, ``spare_R_C_inv_1``
+   * - NAND2x1_ASAP7_75t_L
+     - 2
+     - ``spare_R_C_nand_0``, ``spare_R_C_nand_1``
+   * - NOR2x1_ASAP7_75t_L
+     - 2
+     - ``spare_R_C_nor_0``, ``spare_R_C_nor_1``
+   * - AOI22x1_ASAP7_75t_L
+     - 1
+     - ``spare_R_C_aoi``
+   * - OAI21x1_ASAP7_75t_L
+     - 1
+     - ``spare_R_C_oai``
+   * - BUFx4_ASAP7_75t_L
+     - 1
+     - ``spare_R_C_buf``
+   * - DFFHQNx1_ASAP7_75t_L
+     - 1
+     - ``spare_R_C_flop``
+
+R and C are the grid row (0 to 7, from the south) and column (0 to 9, from
+the west). Every input of a group, the flop's clock included, is held low by
+the group's tie cell on net ``spare_R_C_low``, and the outputs are open. The
+gates and the tie are dont_touch, so that repair leaves them alone. The flop
+is left free, because a dont_touch flop stops the tree builder (ODB-0370).
+With its clock tied low the tree never sees it, and it stays off the chains.
+
 Budgets
 -------
 
@@ -488,3 +599,11 @@ Budgets
      - about 420 ps from the west pin to stage 1, one cycle across, about 400 ps from stage 2 to the east pin
    * - latency
      - 15 of 29 cycles (24 with LANES = 4)
+   * - SRAM clock offset
+     - 60 to 110 ps ahead of the registers' mean at FF, for 50 ps of macro hold and 8 ps of uncertainty
+   * - hold repair
+     - 10 ps above the 8 ps uncertainty, for the 4 to 6 ps lost in flat timing at the top
+   * - slew and capacitance repair
+     - 20% margin, for the up to 9% that sign-off's extraction reads above the flow's estimate
+   * - static IR drop
+     - 2% per rail, about 1.3% (VDD) and 1.6% (VSS) estimated for the rebuilt grid
