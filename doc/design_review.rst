@@ -159,3 +159,67 @@ the testbench, at clock ratios other than the specification's. They are open.
      - low
      - None. The interface requires the APB clock period to be at least twice the core clock period, which the specification's clocks meet with a ratio of 5.6.
      - ``apb_reset`` at the specification's clocks
+
+Found in the first full pass
+----------------------------
+
+These faults were found on the routed database of the first full pass
+(6_final) and in its sign-off run, and the second build from an empty folder
+gave the same figures. Their fixes go into the second floorplan, which has not
+yet been through sign-off, so the last column names the check or run that
+will show each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Setup at SS misses by 38.3 ps on 85 of 18,025 endpoints, worst from the row pass (``u_row/partial[322]``) into the transpose buffer. On that path the launching branch arrives 370 ps after the edge (late-derated) and the capturing one 319 ps (early-derated), because the two gated branches stand at different depths, so the tree takes 51 ps from a full stage.
+     - high
+     - Clock gates are moved to the centre of their registers before the tree, the tree is built with ``-balance_levels``, and after it each gated branch is brought to the registers' mean latency at SS, with delay buffers ahead of early gates and late gates moved one level up.
+     - setup at SS in sign-off on the second floorplan; the gated branch means before and after in the clock tree stage's log (FLW-946)
+   * - F2
+     - The stage table fails on stages 1, 3 and 4 of seven at 798, 851 and 777 ps against 775 ps. That figure was a planning figure for skew and OCV, which setup at sign-off judges with propagated clocks. The specification's target is the 533 ps floor, and no stage is under it.
+     - low
+     - The stage table reports 775 ps as the planning figure and fails only under the 533 ps floor. Setup at sign-off holds the upper end of a stage.
+     - stage table in ``make signoff`` on the second floorplan; setup at SS in sign-off
+   * - F3
+     - The ECO stage repaired with wire load models for the nets that it changed (EST-0027) and routed the clock nets again among the M1 and M2 rails. Its own estimate ended at +0.9 ps, but after extraction it gave -44.5 ps setup at SS, -4.9 ps hold at FF and 886 router violations, 409 of them on clock nets.
+     - medium
+     - The ECO estimates the nets that a repair changes from their global routes, keeps the extracted parasitics of every other net, and leaves the clock nets' wires alone. 6_final stays the design of record until an ECO database is better.
+     - the ECO stage's timing after its own extraction and its router's violation count, on the second floorplan
+   * - F4
+     - Static IR drop is 2.99% on VDD and 3.60% on VSS against 2%. About 70% of the resistive loss is in the 1.6 um M8 and M9 straps on a 21.6 um pitch, and each bump lands on a single strap.
+     - high
+     - M8 and M9 straps 2.0 um wide (M8's maximum) and 1.0 um apart on a 6.0 um pitch per rail pair, M7 at 0.608 um, and each bump's pad feeding every strap of its rail under it. The specification's estimate is 1.3% and 1.6%.
+     - sign-off ir on the second floorplan
+   * - F5
+     - Two M4 spacing violations between an SRAM read data pin and its net's wire (``u_buffer/macro_rdata[720]`` at 34.31, 76.34 um and ``macro_rdata[240]`` at 163.11, 76.34 um), where the two macros of a stack abut.
+     - medium
+     - Bank 1 of each stack stands a channel of both halos (2.16 um) below bank 0, with its pins still on the M4 tracks.
+     - floorplan check (macros aligned and at least both halos apart); sign-off routing on the second floorplan
+   * - F6
+     - Data-pin slew is over the 320 ps limit on 29 pins at SS (worst 347.1 ps at ``u_pass/pass_out_data[180]``) and 47 at FF (worst 332.6 ps), although the flow's estimate met it. ``scan_en``, ``scan_out[1]``, ``scan_out[4]`` and ``scan_out[5]`` meet logic with no port buffer, because the chains are stitched after the ports are buffered.
+     - medium
+     - Every repair from placement on keeps a 20% slew and capacitance margin. Stitching buffers the 25 scan ports that it connects and stops if one still meets logic.
+     - sign-off electrical (slew and port buffers) on the second floorplan; the stitching step's FLW-953 check
+   * - F7
+     - Clock-pin slew at TT is 62.8 ps against 60 ps at ``u_pass/pass_out_valid``, whose clock pin hangs on a BUFx24 of the tree's third level beside the leaf buffers that it drives. The buffer is already the largest, so sizing cannot help.
+     - low
+     - After the tree, every register on an upper-level buffer is moved to the nearest leaf below it.
+     - sign-off clocks (slew at TT) and ``make clock-tree`` at TT on the second floorplan; the count of moved pins in the clock tree stage's log (FLW-945)
+   * - F8
+     - The routed database holds 3,808 hold cells, most of them between one scan flop's QN and the next one's SI, from a hold margin of 15 ps on top of the 8 ps uncertainty. The first clock tree run, before the HB delay cells were freed for hold repair, inserted 8,367 buffers.
+     - low
+     - Hold is repaired to 10 ps above the uncertainty, which still covers the 4 to 6 ps lost in flat timing at the top. The ECO repairs what the routed extraction still misses.
+     - the hold cell count in the clock tree stage's log, and hold at SS and FF in sign-off on the second floorplan
+   * - F9
+     - The block has no spare cells, so a metal-only change after release has no gates to use.
+     - low
+     - 56 groups of 11 LVT spare cells (616 in all) on a 10 x 8 grid over the core, inputs tied low, gates and ties dont_touch.
+     - the placement stage's count (FLW-961); sign-off placement and lvs on the second floorplan
