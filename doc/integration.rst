@@ -1,0 +1,519 @@
+Shortite-RTU integration notes
+==============================
+
+Shortite-RTU is handed over as one flat hard block, ``rtu``, of
+197.424 x 124.2 um in ASAP7. It holds about 57,000 cells and four
+fakeram7_64x256 SRAMs, runs on ``core_clk`` at 889 ps and ``apb_clk`` at 5 ns,
+and has the functional mode ``func`` and the scan shift mode ``shift``. What is
+seen at its ports is given in the interface note (Shortite-RTU interface), and
+how it is built in the specification (Shortite-RTU specification). This note
+gives what a top level needs in order to place, connect, time, power and test
+the block.
+
+The block is not signed off. The open items are listed at the end. Every
+figure below names the run that made it. The release views and figures will
+come from the release run, ``make signoff`` on the second floorplan (the
+rebuilt power grid, SRAM channel, clock tree steps and spare cells), which has
+not run yet. Until then the figures are those of the runs below, and each one
+is to be renewed from the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Run record
+     - Database
+   * - first full pass
+     - First full pass to GDS
+     - 6_final of commit 810885f (RTL 12f72e2), first floorplan
+   * - second build
+     - Second build from an empty folder, ECO and make signoff
+     - 6_final rebuilt at commit 5a22cf7 with equal figures, judged by ``make signoff FINAL=6_final`` at commit 869dca8
+   * - clock tree run
+     - Clock tree and routing, section SRAM clocks
+     - clock tree database of commit 42b96d5, before the first full pass
+
+Views
+-----
+
+``make views`` writes every view into build/views/ from the final database
+(7_eco, or 6_final with ``FINAL=6_final``). The views at hand were written by
+the second build from 6_final, because the ECO database of that build was
+worse (Design review, section Found in the first full pass, F3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is written
+   * - layout
+     - ``rtu.gds``
+     - the final database's stream. Each SRAM is an empty cell named fakeram7_64x256, because the kit has no layout for it, and the top supplies the memory's layout.
+   * - abstract
+     - ``rtu.lef``
+     - ``write_abstract_lef`` on the final database. M1 to M7 are blocked over the whole block, so the top reaches only the pins at the edges. The supply pins are the M9 straps.
+   * - timing models
+     - ``rtu_ss.lib``, ``rtu_ff.lib``
+     - ``write_timing_model`` on the final database with its parasitics and the func constraints, with the tree built. Each corner is written in an OpenROAD session of its own with only that corner's Liberty (and the SRAM's typical view) loaded, because with both corners loaded the fast model takes the slow clock-to-output. The input drivers are left out while the constraints are read, because the model would count the clock port's driver into every arc, and the top times its own drivers.
+   * - netlist
+     - ``rtu.v``
+     - the final netlist, with the scan chains, clones, spare cells and the four SRAM instances
+   * - parasitics
+     - ``rtu.spef``
+     - the final database's extraction. The kit has one set of extraction rules, so one file serves SS and FF.
+   * - constraints
+     - ``rtu_func.sdc``, ``rtu_shift.sdc``
+     - written for each mode from the final database, with every reference pin and figure resolved, so that they stand alone and source nothing. Each is read back in a fresh session and timed at SS against the committed constraints, and any difference fails ``make views``.
+
+There is no model at the typical corner.
+
+Placement and pins
+------------------
+
+The block is a rectangle of 197.424 x 124.2 um, LEF class BLOCK, designed for
+orientation R0 with the CU and candidate sources to the north, the cost, APB
+and test to the south, and the pass-through bus running west to east. Its pins
+stand on the kit's track grids relative to the block's origin. Placed in R0
+with its origin on a multiple of 0.192 um from the top's origin in x and y,
+which is a whole number of M4/M5 pitches (0.048 um) and M6/M7 pitches
+(0.064 um), every pin lands on the top's tracks when the top uses the
+platform's track definitions.
+
+Every pin is 0.192 um deep at the die edge. The bits of a group alternate
+between two layers, M5 and M7 on the north and south edges and M4 and M6 on
+the west and east edges, so each layer carries a pin every 0.192 um. The two
+layers snap to their own tracks, so two neighbours can stand in either order
+(seen in the APB group). The extents below are from the abstract of the second
+build. The pin script is the same on the second floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group, in order along the edge
+     - Extent (um)
+   * - north, west to east
+     - ``cu_valid``, ``cu_start``, ``cu_last``, ``cu_size[0:3]``, ``cu_data[0:239]``, ``cu_ready``
+     - x 86.84 to 110.48
+   * - north
+     - ``cand_valid``, ``cand_desc[0:15]``, ``cand_ready``
+     - x 112.81 to 114.38
+   * - south, west to east
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``, ``apb_pstrb[0:3]``, ``apb_pprot[0:2]``, ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr``
+     - x 88.08 to 96.35
+   * - south
+     - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``
+     - x 98.56 to 98.77
+   * - south
+     - ``cost_valid``, ``cost_tag[0:6]``, ``cost_value[0:25]``
+     - x 101.10 to 104.21
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in[0:11]``, ``scan_out[0:11]``
+     - x 106.57 to 108.88
+   * - west, south to north
+     - ``pass_in_valid``, ``pass_in_data[0:255]``
+     - y 1.60 to 26.17
+   * - east, south to north
+     - ``pass_out_valid``, ``pass_out_data[0:255]``
+     - y 1.60 to 26.17
+
+Routing layers
+--------------
+
+Signals use M1 to M7. The router works on M2 to M7, M1 is used only inside the
+cells, and the pins are on M4 to M7. M8 and M9 carry the block's power grid
+only. The top routes no signal across the block and joins the block's supply
+on the M9 straps.
+
+Timing
+------
+
+The committed constraints, and the views written from them, set the clocks
+below. Both modes take 5% derates early and late on cells and nets, and 10% on
+the SRAMs, whose Liberty has only a typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - func
+     - 889 ps
+     - 27 ps
+     - 8 ps
+   * - ``apb_clk``
+     - func
+     - 5 ns, asynchronous to ``core_clk``
+     - 150 ps
+     - 10 ps
+   * - ``core_clk``, ``apb_clk``
+     - shift
+     - 10 ns each, in phase
+     - 150 ps
+     - 8 ps and 10 ps
+
+Port budgets
+~~~~~~~~~~~~
+
+Every input is driven by a BUFx2_ASAP7_75t_L and every output sees 4 fF in the
+constraints. The minimum delay is 0 on every port. The maximum delays are
+these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - func, in and out
+     - shift, in and out
+   * - CU load, ``cu_*``
+     - north
+     - ``core_clk``
+     - 355 ps
+     - 445 ps
+   * - candidates, ``cand_*``
+     - north
+     - ``core_clk``
+     - 445 ps
+     - 445 ps
+   * - cost, ``cost_*`` (out)
+     - south
+     - ``core_clk``
+     - 445 ps
+     - 445 ps
+   * - pass-through, ``pass_in_*`` and ``pass_out_*``
+     - west, east
+     - ``core_clk``
+     - 400 ps
+     - 445 ps
+   * - APB, ``apb_p*``
+     - south
+     - ``apb_clk``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_in[11:1]``, ``scan_out[11:0]``
+     - south
+     - ``core_clk``
+     - 445 ps
+     - 2.0 ns
+   * - ``scan_in[0]``
+     - south
+     - ``apb_clk``
+     - 2.0 ns
+     - 2.0 ns
+
+- The resets are asynchronous. Each is bounded to 889 ps from its pin to its
+  synchronizer and the ready gates, with no hold check.
+- ``scan_en`` is low in func and bounded to 889 ps to the scan flops and clock
+  gates, with no hold check. ``scan_mode`` is held at 0 in func, and both are
+  held at 1 in shift.
+
+The budgets count from the mean arrival of the port's clock at the block's own
+registers, not from its clock pin. Once the tree is built the constraints pick
+a reference pin at that arrival at each corner. The top therefore keeps every
+budget whole when the block's clock pin leads the top's own registers by the
+block's mean insertion delay below. Any other difference moves time between
+the block's budgets and the top's. The timing models carry the insertion delay
+in their arcs, which count from the clock pin.
+
+Clock tree
+~~~~~~~~~~
+
+Latency is taken at each register's clock pin, midway between early and late,
+as the budgets count it. The spread is the latest register less the earliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Spread (ps)
+     - Run
+   * - ``core_clk``
+     - SS
+     - 5538
+     - 351.2
+     - 330.8
+     - 384.9
+     - 54.1
+     - second build, ``make clock-tree``
+   * - ``core_clk``
+     - FF
+     - 5538
+     - 217.5
+     - 201.7
+     - 247.9
+     - 46.3
+     - second build, ``make clock-tree``
+   * - ``apb_clk``
+     - SS
+     - 63
+     - 189.7
+     - 179.6
+     - 196.7
+     - 17.1
+     - second build, ``make clock-tree``
+   * - ``apb_clk``
+     - FF
+     - 63
+     - 111.2
+     - 105.4
+     - 116.3
+     - 10.9
+     - first full pass, ECO timing before repair
+
+The 1,253 ``core_clk`` registers on port paths lie from -19.2 to +31.5 ps
+around the mean at SS and from -15.8 to +21.9 ps at FF (second build), against
+a bar of 44.4 ps. The worst of them is ``u_pass/pass_out_valid``. The tree of
+the second floorplan is built with new steps (Shortite-RTU specification,
+section Clock tree), so all of these figures are to be renewed from the
+release run.
+
+The SRAM clock pins are hung on the ungated ``core_clk`` tree ahead of the
+registers' mean, which the macros' 50 ps of hold needs. The flow accepts 60 to
+110 ps at FF. The latest record of the offsets is the clock tree run: the four
+SRAMs were 86.3 to 109.3 ps ahead at FF and 127.1 to 167.7 ps ahead at SS. The
+first full pass and the second build did not record them, so these too are
+to be renewed from the release run.
+
+Slack
+~~~~~
+
+Sign-off timing of the second build, with extracted parasitics and 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - -38.3 (open)
+     - +21.1
+   * - func
+     - TT
+     - +111.1
+     - +20.6
+   * - func
+     - FF
+     - +173.3
+     - +11.4
+   * - shift
+     - SS, TT, FF
+     - at least +4,787.9
+     - +21.1, +20.6, +11.4
+
+Hold is repaired to 10 ps above the uncertainty on the second floorplan (15 ps
+before), because a block's hold reads 4 to 6 ps worse in flat timing at the
+top than alone. A top that times flat reads ``rtu.v`` and links it, and reads
+``rtu.spef`` with ``-path`` set to the block's instance.
+
+Pass-through bus
+----------------
+
+The top's 256-bit bus and its valid enter on the west edge and leave on the
+east edge after two register stages, with a latency of exactly two
+``core_clk`` cycles and no other logic.
+
+- The first stage is fenced under the west SRAM stack beside the
+  ``pass_in`` pins, and the second under the east stack beside the
+  ``pass_out`` pins. Both pin groups lie at y 1.60 to 26.17 um, valid lowest
+  and data bit 0 next above it.
+- The budget is 400 ps in and 400 ps out, on ``core_clk`` (445 ps in shift).
+- The data stages load only with their valid, so ``pass_out_data`` holds the
+  last beat while ``pass_out_valid`` is low.
+- The bus has no reset. It keeps flowing through a core reset, and after
+  power-up its valid bits are defined two cycles after ``pass_in_valid`` is.
+- Its registers are scan flops on the chains, so the bus carries no beats while
+  the block shifts.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously, and
+released inside the block through a two-stage synchronizer of their own
+domain. The outcome of each reset alone, and the first access after each, are
+given in the interface note (Shortite-RTU interface, section Resets). In short:
+
+- A core reset alone clears the queue, both sides, the sweep, the pipeline,
+  the cost output and the registers. ``cu_ready``, ``cand_ready`` and
+  ``cost_valid`` are low from the moment it is asserted. The SRAM contents are
+  kept, but no side is marked loaded. The pass-through bus is not touched.
+- During a core reset, and until the APB side has seen its end, every APB
+  access completes with ``apb_pslverr`` = 1, read data 0 and no effect, for a
+  pulse of any width.
+- An APB reset alone returns the APB slave to idle and abandons an access in
+  progress. The core keeps running.
+- After a core reset, the CU and candidate ports take their first transfer as
+  soon as ``cu_ready`` and ``cand_ready`` rise, a few cycles after
+  ``core_rst_n`` rises. ``cand_ready`` rises only once the first load has
+  completed. After an APB reset the next access completes normally.
+
+These outcomes need the ``apb_clk`` period to be at least twice the
+``core_clk`` period (5.6 times at 5 ns and 889 ps). An APB reset and a core
+reset that both come within a few cycles of the core's reset flag being
+dropped can still let one access end with an error and take effect (Design
+review, section Found during verification, V1). In ``scan_mode`` the
+synchronizers are bypassed, so the tester holds both resets released through
+shift.
+
+Scan
+----
+
+The block has 12 scan chains of 466 to 467 flops (second build, shifted
+through on the routed netlist). Every flop except the four reset synchronizer
+flops and the spare flops is on a chain.
+
+- Chain 0 starts at ``scan_in[0]`` with the ``apb_clk`` flops, then passes a
+  DLLx1 lockup latch (``scan_lockup``) on ``apb_clk``, and goes on through
+  ``core_clk`` flops. ``scan_in[0]`` is timed on ``apb_clk``.
+- The scan flops give QN only, so the data inverts at every flop. Patterns are
+  made from the final netlist.
+- In shift both clock ports run at 100 MHz in phase from the tester, with
+  ``scan_en`` and ``scan_mode`` at 1 and both resets at 1. The clock gates pass
+  the clock through their test enable.
+- On the second floorplan every scan port that stitching connects gets a BUFx4
+  beside its pin (the 12 ``scan_in``, the 12 ``scan_out`` and ``scan_en``,
+  25 ports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Use
+   * - ``scan_mode``
+     - in
+     - 1 for a whole test session, 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1 while shifting, 0 in functional use
+   * - ``scan_in[11:0]``
+     - in
+     - chain inputs
+   * - ``scan_out[11:0]``
+     - out
+     - chain outputs
+
+Power
+-----
+
+The supply pins are the M9 straps of VDD and VSS, which run north to south
+across the core (y 1.07 to 123.13 um). On the second floorplan they are 2.0 um
+wide and 1.0 um apart, VDD and VSS in turn, one strap of each rail every
+6.0 um. On the first floorplan they were 1.6 um wide, one of each rail every
+21.6 um.
+
+The block's IR drop is judged with sources standing in for the chip's bumps,
+and the top must match that assumption or run the analysis again with its own
+bump positions:
+
+- bumps on a 50 um pitch for each rail, VDD at (25 + 50i, 25 + 50j) um from
+  the block's origin and VSS offset from them by 25 um in both directions,
+  which puts 8 VDD and 6 VSS bumps over the block
+- a 16 um pad for each bump, feeding every M9 strap of its rail that lies
+  wholly under it
+
+The power on the testbench's workload (4,947 ns at 889 ps) at the typical
+corner, from the second build's sign-off run, is an estimate because the SRAM
+part rests on the fakeram Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - total
+     - 51.7
+   * - internal
+     - 34.3
+   * - switching
+     - 16.7
+   * - leakage
+     - 0.7
+   * - clock network
+     - 8.5
+   * - four SRAMs
+     - 12.8
+
+That is 74 mA on each rail at 0.7 V. The specification's limit on static IR
+drop is 2% per rail for the chip, and the drops of the levels add, so the top
+shares the 2% out. The block's share is its own drop, from the bumps to its
+cells. On the first floorplan the block alone took 2.99% (20.9 mV) on VDD and
+3.60% (25.2 mV) on VSS (first full pass, equal in the second build), more than
+the whole limit. The second floorplan's grid is estimated at about 1.3% on VDD
+and 1.6% on VSS (Shortite-RTU specification, section Power), which would
+leave the top about 0.7 and 0.4 points. That estimate is not a measurement,
+and the block's share is to be taken from the release run.
+
+Spare cells
+-----------
+
+On the second floorplan the block holds 56 groups of spare cells, 616 cells
+in all, on a 10 x 8 grid over the core outside the SRAM keep-outs. Each group
+has a TIELOx1, two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI21x1, a
+BUFx4 and a DFFHQNx1, all LVT, with every input held low by the tie cell. The
+instances are named ``spare_R_C_KIND`` by grid row and column
+(Shortite-RTU specification, section Spare cells). A metal-only change is made
+on the block's database, and new views follow from it.
+
+What rests on the fakeram views
+-------------------------------
+
+The kit's fakeram7_64x256 has a LEF, a Liberty with only a typical view and
+no layout. Every figure that depends on it is an estimate:
+
+- timing at the SRAM pins (the 218 ps access into the read data registers,
+  setup and hold at the macro inputs, and the SRAM clock offset), which uses
+  the typical view at every corner with a 10% derate. No port path passes
+  through an SRAM, so the timing models' arcs do not rest on it.
+- the SRAMs' 12.8 mW of the workload power, from the Liberty's 1.345 pJ on
+  each clock edge, and with it the IR drop
+- the layout, in which each SRAM is an empty cell. DRC and LVS see only its
+  LEF pins and obstruction.
+
+Open items
+----------
+
+These misses of the second build's sign-off stand in signoff/pending. Each
+has a fix on the second floorplan (Design review, section Found in the first
+full pass), and none has been measured on it yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (second build)
+     - Fix
+   * - setup at SS
+     - -38.3 ps on 85 of 18,025 endpoints, row pass into the transpose buffer
+     - F1, gated branches held to the registers' mean
+   * - data-pin slew, port buffers
+     - 29 pins over 320 ps at SS (worst 347.1 ps), 47 at FF (worst 332.6 ps); ``scan_en``, ``scan_out[1]``, ``scan_out[4]``, ``scan_out[5]`` unbuffered
+     - F6, 20% repair margin, scan port buffers at stitching
+   * - static IR drop
+     - 2.99% VDD, 3.60% VSS against 2% (estimate)
+     - F4, rebuilt M7, M8 and M9
+   * - routing
+     - two M4 spacing violations at SRAM read data pins
+     - F5, channel between the SRAMs of a stack
+   * - clock-pin slew at TT
+     - 62.8 ps against 60 ps at ``u_pass/pass_out_valid``
+     - F7, every register on a leaf
+   * - stage table
+     - stages 1, 3 and 4 at 798, 851 and 777 ps against the 775 ps planning figure
+     - F2, fails only under the 533 ps floor
+
+The ECO stage's database is not used (F3), so the views come from 6_final.
