@@ -39,7 +39,10 @@ Views
 ``make views`` writes every view into build/views/ from the final database
 (7_eco, or 6_final with ``FINAL=6_final``). The views at hand were written by
 the second build from 6_final, because the ECO database of that build was
-worse (Design review, section Found in the first full pass, F3).
+worse (Design review, section Found in the first full pass, F3). In that build
+the constraint views were still copies of the committed files, which take
+their reference pins from a script of the sign-off tool. The stand-alone
+constraint views below come with the release run.
 
 .. list-table::
    :header-rows: 1
