@@ -334,8 +334,8 @@ hold:
   uncertainty adds 8 ps, so an SRAM must be clocked at least 58 ps ahead of
   the registers that drive it. We take 60 ps.
 - The offset is made of buffer and wire delay, which shrinks at FF. A 60 ps
-  offset set at SS would be about 34 ps at FF, so the offset is set at FF,
-  where it is at least 60 ps and about 110 ps at SS.
+  offset set at SS would be about 34 ps at FF, so the offset is set at FF.
+  At least 60 ps there is about 110 ps at SS.
 - The flow aims at 75 ps at FF and accepts 60 to 110 ps. The upper end bounds
   the setup time that the address and write data paths give up. These paths
   are short, and the read path into R gains the offset.
