@@ -476,16 +476,16 @@ What rests on the fakeram views
 -------------------------------
 
 The kit's fakeram7_64x256 has a LEF, a Liberty with only a typical view and
-no layout. Every figure that depends on it is an estimate:
+no layout. Every figure that depends on it is an estimate.
 
-- timing at the SRAM pins (the 218 ps access into the read data registers,
-  setup and hold at the macro inputs, and the SRAM clock offset), which uses
-  the typical view at every corner with a 10% derate. No port path passes
+- Timing at the SRAM pins uses the typical view at every corner with a 10%
+  derate. That covers the 218 ps access into the read data registers, setup
+  and hold at the macro inputs, and the SRAM clock offset. No port path passes
   through an SRAM, so the timing models' arcs do not rest on it.
-- the SRAMs' 12.8 mW of the workload power, from the Liberty's 1.345 pJ on
-  each clock edge, and with it the IR drop
-- the layout, in which each SRAM is an empty cell. DRC and LVS see only its
-  LEF pins and obstruction.
+- The SRAMs' 12.8 mW of the workload power comes from the Liberty's 1.345 pJ
+  on each clock edge, and the IR drop rests on it.
+- Each SRAM is an empty cell in the layout, so DRC and LVS see only its LEF
+  pins and obstruction.
 
 Open items
 ----------
