@@ -484,8 +484,8 @@ no layout. Every figure that depends on it is an estimate.
   through an SRAM, so the timing models' arcs do not rest on it.
 - The SRAMs' 12.8 mW of the workload power comes from the Liberty's 1.345 pJ
   on each clock edge, and the IR drop rests on it.
-- Each SRAM is an empty cell in the layout, so DRC and LVS see only its LEF
-  pins and obstruction.
+- Each SRAM is an empty cell in the layout, so DRC and LVS see nothing inside
+  it, and routing around it rests on its LEF pins and obstruction.
 
 Open items
 ----------
