@@ -281,15 +281,78 @@ The block has full scan on 12 chains with lengths within 5% of each other.
 ASAP7 scan flops (SDFH) have no asynchronous reset and give QN only, so the
 flow swaps the flops after synthesis and stitches the chains by location after
 global placement, and each chain inverts. The few ``apb_clk`` flops sit at the
-head of one chain behind a lockup latch. Only the reset synchronizer flops stay
-off the chains. In ``shift`` mode both clock ports run at 100 MHz in phase
-from the tester and are timed as one synchronous pair.
+head of one chain behind a lockup latch. Only the reset synchronizer flops and
+the spare flops stay off the chains. In ``shift`` mode both clock ports run at
+100 MHz in phase from the tester and are timed as one synchronous pair.
+
+The flow buffers the ports before the chains exist, so stitching then puts a
+BUFx4 beside the pin of every scan port that it connects: the 12 ``scan_in``
+ports, the 12 ``scan_out`` ports and ``scan_en``, 25 in all. Without them the
+first floorplan left ``scan_en`` and three chain ends meeting logic at the
+port.
 
 Every register bank with a load enable sits behind an ``rtu_clock_gate``
 (enable from the bank's load condition, test enable from ``scan_en``). That
 covers the transpose entries, the pipeline stages gated by their valid, the
 queue entries, the registers, the counters, the write data and the
 pass-through data stages.
+
+Clock tree
+----------
+
+The tree builder runs from the placed design with the stock settings and
+``-balance_levels``, with steps of our own before and after it. On the first
+floorplan the worst setup path, from the row pass into the transpose buffer,
+was launched 370 ps after the edge (late-derated) and captured 319 ps after it
+(early-derated), because the two gated branches stood at different depths. The
+tree thus took 51 ps from a full stage. The steps below hold every gated
+branch to the registers' mean instead.
+
+- Before the tree, each clock gate is moved to the centre of the registers
+  that it drives. Global placement pulls a gate towards its enable logic, up
+  to 42 um from its registers, and the branch below it then needs an extra
+  level.
+- ``-balance_levels`` asks for as many levels under a gate as in the ungated
+  tree beside it. This OpenROAD reported the option as obsolete (CTS-0132) in
+  the first full pass, so the balancing step below is the one that we count
+  on.
+- After the tree, every register hung directly on an upper-level buffer,
+  beside the buffers that it drives, is moved to the nearest leaf below it.
+  On the first floorplan ``u_pass/pass_out_valid`` hung on a BUFx24 of the
+  third level, with 62.8 ps of clock-pin slew at TT against 60 ps.
+- Each gated branch is then brought to the mean latency of all registers at
+  SS. A branch more than 10 ps early gets delay buffers (BUFx4, about 20 ps
+  each) ahead of its gate, and one more than 30 ps late has its gate moved one
+  level up the tree, which makes it about 40 ps earlier.
+
+The SRAM clock pins are taken off the tree before it is built and hung on the
+ungated ``core_clk`` tree after it, each through a buffer of its own at the
+pin, clocked ahead of the registers' mean. The offset follows from the macro's
+hold:
+
+- The fakeram inputs need 50 ps of hold at every corner, and the hold
+  uncertainty adds 8 ps, so an SRAM must be clocked at least 58 ps ahead of
+  the registers that drive it. We take 60 ps.
+- The offset is made of buffer and wire delay, which shrinks at FF. A 60 ps
+  offset set at SS would be about 34 ps at FF, so the offset is set at FF.
+  At least 60 ps there is about 110 ps at SS.
+- The flow aims at 75 ps at FF and accepts 60 to 110 ps. The upper end bounds
+  the setup time that the address and write data paths give up. These paths
+  are short, and the read path into R gains the offset.
+
+Repair margins
+--------------
+
+- Hold is repaired to 10 ps above the 8 ps hold uncertainty at both corners.
+  That covers the 4 to 6 ps by which a block's hold reads worse in flat timing
+  at the top than alone. The first full pass used 15 ps, which padded nearly
+  every scan hop (3,808 hold cells on its routed database, most of them between
+  one flop's QN and the next one's SI). The ECO stage repairs whatever hold the
+  routed database's extraction still misses.
+- Slew and capacitance are repaired with a margin of 20% from placement on.
+  Sign-off's extraction read slews up to 9% above the flow's estimate on the
+  first floorplan (347 ps against the 320 ps limit at the inputs of the
+  pass-through bus's second stage).
 
 Size
 ----
@@ -308,14 +371,24 @@ Floorplan
 ---------
 
 The core is a rectangle of 1.6:1 width to height, sized at 54% starting
-utilization from the first synthesis. The cells after the scan swap take
-about 6,553 um2 and the SRAMs 4 x 33.25 x 46.8 um = 6,224 um2, so the core is
-195.264 x 122.04 um (3616 sites by 452 rows, 23,830 um2, 53.6%) and the die
-197.424 x 124.2 um. Taps, repair and cloning bring placement to 56%.
+utilization from the first synthesis:
+
+- The first synthesis gave 6,196 um2 of standard cells, and 6,553 um2 once
+  the flops are swapped for scan flops. The four SRAMs take
+  4 x 33.25 x 46.8 um = 6,224 um2, so cells and SRAMs take 12,777 um2.
+- At 54% that needs 23,661 um2 of core, which is 194.6 x 121.6 um at 1.6:1.
+- We round up to whole sites (0.054 um) and rows (0.27 um), with a row count
+  of 4 modulo 8 so that a macro flush with the core's top edge has its pins on
+  the M4 tracks. That gives 452 rows and 3616 sites, a core of
+  195.264 x 122.04 um (23,830 um2, 1.6:1 exactly, 53.6%).
+- The die adds 1.08 um on every side and is 197.424 x 124.2 um.
+
+Taps, repair and cloning bring placement to 56%.
 
 - The SRAMs stand in two stacks of two, flush with the top of the core. Side 0
   is at the west edge, flipped (MY) so its pins face east, and side 1 is at the
-  east edge, unflipped, with pins facing west. The two macros of a stack abut.
+  east edge, unflipped, with pins facing west. Bank 0 of each stack is on top,
+  and bank 1 stands below it with a channel of 2.16 um between them.
 - Each stack's pin edge faces a column of its own logic: read data, write data
   and address registers, and a strip for the hold buffers that the macro inputs
   may need.
@@ -325,6 +398,16 @@ about 6,553 um2 and the SRAMs 4 x 33.25 x 46.8 um = 6,224 um2, so the core is
   its pins in the lowest part of the west and east edges. Its first register
   stage is fenced under the west stack and its second under the east stack,
   which keeps the bus off the tracks of the transform adder trees.
+
+The channel between the two macros of a stack is the sum of their halos,
+2 x 1.08 um. On the first floorplan the macros abutted, and the M4 wire of a
+read data pin next to the shared edge had no room beside the pins and
+obstruction of the other macro. The router left two M4 spacing violations
+there (y = 76.344 um), one in each stack. With both halos kept whole, no row enters
+the channel and the pin wires of both macros have 2.16 um to leave in. The
+channel is 45 M4 pitches of 0.048 um, so the pins of bank 1 stay on the M4
+tracks. A stack is then 2 x 46.8 + 2.16 = 95.76 um tall, which leaves 26.28 um
+of core under it for the pass-through stages and the logic of the south edge.
 
 RTL freeze
 ----------
@@ -346,12 +429,155 @@ M7, M8 and M9 for distribution. M8 and M9 carry power only, and signals route
 on M2 to M7. The SRAMs' M4 supply pins are crossed by M5 straps in a macro
 grid. The supply pins of the block are the M9 straps.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch of a VDD and VSS pair (um)
+   * - M1, M2
+     - horizontal, on the row edges
+     - 0.018
+     -
+     - 0.54
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+   * - M5 over each SRAM
+     - vertical
+     - 0.12
+     - 0.072
+     - 2.7
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+   * - M7
+     - vertical
+     - 0.608
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal
+     - 2.0
+     - 1.0
+     - 6.0
+   * - M9
+     - vertical
+     - 2.0
+     - 1.0
+     - 6.0
+
+The M6 to M7 vias are arrays at a 0.078 um cut pitch and the M8 to M9 vias at
+0.114 um. The tool's default V6 arrays stand 34 nm apart where the rules want
+45 nm, and its default V8 arrays break the GDS wire check.
+
+On the first floorplan M7 was 0.544 um wide and M8 and M9 were 1.6 um straps
+on a 21.6 um pitch. That grid gave a static drop of 2.99% on VDD and 3.60% on
+VSS against the limit of 2%, and about 70% of the resistive loss lay in M8 and
+M9 (run record "Second build from an empty folder, ECO and make signoff",
+section "IR drop, where it comes from").
+
+Strap widths
+~~~~~~~~~~~~
+
+We sized M8 and M9 from that drop. The figures below are an estimate, and the
+sign-off IR run on the second floorplan decides.
+
+- The workload draws 51.7 mW, which is 74 mA per rail at the typical corner's
+  0.7 V. The 2% limit is 14 mV. Spread over the bumps, each of the 8 VDD bumps
+  carries about 9.2 mA and each of the 6 VSS bumps about 12.3 mA.
+- A rail's straps on one layer act as a sheet of the layer's sheet resistance
+  times pitch over width. Sign-off's IR analysis takes 0.401 ohm/sq for M7 to
+  M9, so the old straps gave 0.401 x 21.6 / 1.6 = 5.4 ohm/sq, and a 16 um pad
+  landed on a single strap.
+- On VSS, the grid below M8 gave about 30% of 3.60%, or 1.1%. To bring VSS
+  under 2%, M8 and M9 must give at most 0.9% where they gave 2.5%, so their
+  sheet must fall at least 2.7 times.
+- M8 allows straps up to 2.0 um wide (MAXWIDTH), and straps of 1 um or wider
+  over 1.8 um of parallel run need 1.0 um of spacing. The densest grid is
+  therefore 2.0 um straps, 1.0 um apart, on a 6.0 um pitch for a VDD and VSS
+  pair. Each rail covers a third of the layer, and its sheet is
+  0.401 x 6.0 / 2.0 = 1.2 ohm/sq, 4.5 times lower. M9 gets the same straps.
+- A pad now covers two or three whole straps of its rail instead of one.
+- The V8 cuts take 6.3 ohm each in the analysis. Where two 2 um straps cross,
+  about 17 x 17 cuts at the 0.114 um pitch give about 0.02 ohm, under 0.1 mV
+  for a bump's current shared over the crossings under its pad.
+- Scaling the M8 and M9 share of the drop by 4.5, and the M7 share by
+  0.544 / 0.608 for the wider M7, gives about 1.3% on VDD and 1.6% on VSS.
+  This takes each layer's share of the loss as its share of the drop, which is
+  only a guide.
+
+Bump model
+~~~~~~~~~~
+
 The static IR drop is judged with sources standing in for the chip's bump
-array: bumps on a 50 um pitch per rail, each modelled as points along the M9
-straps under a 16 um pad. The fakeram Liberty gives about 3.0 mW for each SRAM
-clocked every cycle (1.345 pJ on each edge), which is more than the 2.0 mW at
-full read rate that the specification assumes, so nothing is added for the
-macros and the drop figure is conservative. The limit is 2% per rail.
+array. The bumps stand on a 50 um pitch for each rail, VDD at
+(25 + 50i, 25 + 50j) um from the die's origin and VSS offset from them by
+25 um in both directions. That gives 8 VDD and 6 VSS bumps over the die. Each
+bump has a 16 um pad, which feeds every M9 strap of its rail that lies wholly
+under it (two or three straps) at five points 4 um apart along the strap.
+scripts/bump_sources.tcl prints the source lists of the sign-off
+configuration from the floorplan's straps, and stops if a pad covers no
+strap of its rail.
+
+The fakeram Liberty gives about 3.0 mW for each SRAM clocked every cycle
+(1.345 pJ on each edge), which is more than the 2.0 mW at full read rate that
+the specification assumes, so nothing is added for the macros and the drop
+figure is conservative. The limit is 2% per rail.
+
+Spare cells
+-----------
+
+A metal-only change after release needs cells in the base layers. Once global
+placement has settled and the chains are stitched, the flow places a group of
+spare cells at the centre of each cell of a 10 x 8 grid over the core. The 24
+grid points that fall inside an SRAM or its halo get none, which leaves 56
+groups. Every group holds the cells below, all LVT, 11 cells a group and 616
+in all, about 1% of the block's cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Instance names
+   * - TIELOx1_ASAP7_75t_L
+     - 1
+     - ``spare_R_C_tie``
+   * - INVx2_ASAP7_75t_L
+     - 2
+     - ``spare_R_C_inv_0``, ``spare_R_C_inv_1``
+   * - NAND2x1_ASAP7_75t_L
+     - 2
+     - ``spare_R_C_nand_0``, ``spare_R_C_nand_1``
+   * - NOR2x1_ASAP7_75t_L
+     - 2
+     - ``spare_R_C_nor_0``, ``spare_R_C_nor_1``
+   * - AOI22x1_ASAP7_75t_L
+     - 1
+     - ``spare_R_C_aoi``
+   * - OAI21x1_ASAP7_75t_L
+     - 1
+     - ``spare_R_C_oai``
+   * - BUFx4_ASAP7_75t_L
+     - 1
+     - ``spare_R_C_buf``
+   * - DFFHQNx1_ASAP7_75t_L
+     - 1
+     - ``spare_R_C_flop``
+
+R and C are the grid row (0 to 7, from the south) and column (0 to 9, from
+the west). Every input of a group, the flop's clock included, is held low by
+the group's tie cell on net ``spare_R_C_low``, and the outputs are open. The
+gates and the tie are dont_touch, so that repair leaves them alone. The flop
+is left free, because a dont_touch flop stops the tree builder (ODB-0370).
+With its clock tied low the tree never sees it, and it stays off the chains.
 
 Budgets
 -------
@@ -373,3 +599,11 @@ Budgets
      - about 420 ps from the west pin to stage 1, one cycle across, about 400 ps from stage 2 to the east pin
    * - latency
      - 15 of 29 cycles (24 with LANES = 4)
+   * - SRAM clock offset
+     - 60 to 110 ps ahead of the registers' mean at FF, for 50 ps of macro hold and 8 ps of uncertainty
+   * - hold repair
+     - 10 ps above the 8 ps uncertainty, for the 4 to 6 ps lost in flat timing at the top
+   * - slew and capacitance repair
+     - 20% margin, for the up to 9% that sign-off's extraction reads above the flow's estimate
+   * - static IR drop
+     - 2% per rail, about 1.3% (VDD) and 1.6% (VSS) estimated for the rebuilt grid
