@@ -1,8 +1,7 @@
 # CLOCK TREE
-# The stock arguments, and levels balanced across the clock gates, so that a
-# gated branch gets as many buffer levels as the ungated tree beside it.
+# The tree is built with the stock arguments. This OpenROAD ignores
+# -balance_levels (CTS-0132), so post_cts.tcl balances the gated branches.
 export PRE_CTS_TCL            = $(BLOCK_FLOW)/pre_cts.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_FLOW)/post_cts.tcl
 export POST_CTS_SDC           = $(SDC_FILE)

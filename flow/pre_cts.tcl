@@ -50,8 +50,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set x [expr {$sum_x / $count - [$box dx] / 2}]
-  set y [expr {$sum_y / $count - [$box dy] / 2}]
+  set x [expr {$sum_x / $count - [$box getDX] / 2}]
+  set y [expr {$sum_y / $count - [$box getDY] / 2}]
   if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > 5 * [$block getDbUnitsPerMicron]} {
     $inst setLocation $x $y
     incr moved_gates
