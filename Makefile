@@ -8,6 +8,7 @@ SDC       ?= constraints/rtu_func.sdc
 
 WORK    := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/asap7/rtu/base
+REPORTS := $(WORK)/reports/asap7/rtu/base
 STAMPS  := $(WORK)/stamps
 
 # ORFS SETTINGS
@@ -125,6 +126,10 @@ VIEWS    := $(CURDIR)/build/views
 # to take the routed design as it stood before the ECO.
 FINAL       ?= 7_eco
 FINAL_STAGE := $(if $(filter 6_final,$(FINAL)),finish,eco)
+# VIEWS_ONLY=1 takes the final database from RESULTS and the clone list from
+# REPORTS as they stand and runs no stage of the flow, so that a copied
+# database can be judged (make views VIEWS_ONLY=1 RESULTS=... REPORTS=...).
+FINAL_DEPS  := $(if $(VIEWS_ONLY),,$(FINAL_STAGE))
 OPENROAD := openroad -no_init -no_splash -exit -threads 2
 
 # A setting as the installed flow computes it for this design.
@@ -133,26 +138,54 @@ flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 .PHONY: views gds lef lib netlist spef sdc
 views: gds lef lib netlist spef sdc
 
-gds: $(FINAL_STAGE)
+# The kit ships no layout for fakeram7_64x256, so each SRAM stands in the GDS
+# as the empty cell of that name that the flow let through (GDS_ALLOW_EMPTY in
+# flow/finish.mk). The memory's own layout replaces it at the top.
+gds: $(FINAL_DEPS)
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/$(FINAL).gds $(VIEWS)/rtu.gds
 
-netlist: $(FINAL_STAGE)
+netlist: $(FINAL_DEPS)
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/$(FINAL).v $(VIEWS)/rtu.v
 
-spef: $(FINAL_STAGE)
+spef: $(FINAL_DEPS)
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/$(FINAL).spef $(VIEWS)/rtu.spef
 
-# The constraints go out as committed. With ::clock_tree_built set they take
-# the port budgets from the built tree, and they source /opt/signoff/sdc.tcl.
-sdc: $(FINAL_STAGE)
-	@mkdir -p $(VIEWS)
-	cp constraints/rtu_func.sdc $(VIEWS)/rtu_func.sdc
-	cp constraints/rtu_shift.sdc $(VIEWS)/rtu_shift.sdc
+# The committed constraints take the port budgets from the built tree through
+# /opt/signoff/sdc.tcl, which an integrator does not have. Each mode is
+# therefore written out from the final database with every reference pin and
+# figure, read back in a fresh session that may source nothing, and timed at
+# SS against the committed file. Any difference in WNS, TNS, the failing
+# endpoints or hold fails the target.
+# $(1) mode
+define sdc_view
+	VIEWS_SLOW_LIBS="$(call flow_setting,SLOW_LIB_FILES)" VIEWS_FAST_LIBS="$(call flow_setting,FAST_LIB_FILES)" \
+	  VIEWS_ODB=$(RESULTS)/$(FINAL).odb VIEWS_SPEF=$(RESULTS)/$(FINAL).spef \
+	  VIEWS_SDC=$(CURDIR)/constraints/rtu_$(1).sdc VIEWS_OUT=$(VIEWS)/rtu_$(1).sdc \
+	  $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS)/logs/sdc_$(1).log
+	VIEWS_STANDALONE=1 VIEWS_SDC=$(VIEWS)/rtu_$(1).sdc VIEWS_LIBS="$(call flow_setting,SLOW_LIB_FILES)" \
+	  VIEWS_ODB=$(RESULTS)/$(FINAL).odb VIEWS_SPEF=$(RESULTS)/$(FINAL).spef \
+	  $(OPENROAD) flow/views_sdc_check.tcl 2>&1 | tee $(VIEWS)/logs/sdc_$(1)_written.log
+	VIEWS_SDC=$(CURDIR)/constraints/rtu_$(1).sdc VIEWS_LIBS="$(call flow_setting,SLOW_LIB_FILES)" \
+	  VIEWS_ODB=$(RESULTS)/$(FINAL).odb VIEWS_SPEF=$(RESULTS)/$(FINAL).spef \
+	  $(OPENROAD) flow/views_sdc_check.tcl 2>&1 | tee $(VIEWS)/logs/sdc_$(1)_committed.log
+	@written=$$(sed -n 's/^timing [^:]*: //p' $(VIEWS)/logs/sdc_$(1)_written.log); \
+	committed=$$(sed -n 's/^timing [^:]*: //p' $(VIEWS)/logs/sdc_$(1)_committed.log); \
+	{ echo "$(1) written:   $$written"; echo "$(1) committed: $$committed"; } | tee -a $(VIEWS)/sdc_readback.txt; \
+	if [ -z "$$written" ] || [ "$$written" != "$$committed" ]; then \
+	  echo "FAIL the written $(1) constraints time differently from the committed ones"; exit 1; \
+	fi
+endef
 
-lef: $(FINAL_STAGE)
+sdc: $(FINAL_DEPS)
+	@mkdir -p $(VIEWS)/logs
+	@echo "SS timing of $(FINAL) with $(FINAL).spef" > $(VIEWS)/sdc_readback.txt
+	$(call sdc_view,func)
+	$(call sdc_view,shift)
+
+lef: $(FINAL_DEPS)
 	@mkdir -p $(VIEWS)/logs
 	VIEWS_ODB=$(RESULTS)/$(FINAL).odb VIEWS_LEF=$(VIEWS)/rtu.lef \
 	  $(OPENROAD) flow/views_lef.tcl 2>&1 | tee $(VIEWS)/logs/lef.log
@@ -166,7 +199,7 @@ define timing_model
 	  $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(VIEWS)/logs/lib_$(1).log
 endef
 
-lib: $(FINAL_STAGE)
+lib: $(FINAL_DEPS)
 	@mkdir -p $(VIEWS)/logs
 	$(call timing_model,ss,SLOW_LIB_FILES)
 	$(call timing_model,ff,FAST_LIB_FILES)
@@ -194,7 +227,7 @@ fanout: place
 
 # Each corner is timed in a session of its own, and both run before the
 # target fails.
-clock-tree: $(FINAL_STAGE)
+clock-tree: $(FINAL_DEPS)
 	@status=0; for corner in slow typical fast; do \
 	  CLOCK_CORNER=$$corner CLOCK_TREE_ODB=$(RESULTS)/$(FINAL).odb openroad -no_init -no_splash -exit -threads 2 scripts/check_clock_tree.tcl || status=1; \
 	done; exit $$status
@@ -209,7 +242,7 @@ picture: place
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_PNG=$(WORK)/rtu_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 
-picture-final: $(FINAL_STAGE)
+picture-final: $(FINAL_DEPS)
 	PICTURE_ODB=$(RESULTS)/$(FINAL).odb PICTURE_PNG=$(WORK)/rtu_final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 
