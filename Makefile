@@ -185,10 +185,13 @@ sdc: $(FINAL_DEPS)
 	$(call sdc_view,func)
 	$(call sdc_view,shift)
 
+# The abstract is checked against the floorplan's pin sides and the netlist's
+# ports as soon as it is written.
 lef: $(FINAL_DEPS)
 	@mkdir -p $(VIEWS)/logs
 	VIEWS_ODB=$(RESULTS)/$(FINAL).odb VIEWS_LEF=$(VIEWS)/rtu.lef \
 	  $(OPENROAD) flow/views_lef.tcl 2>&1 | tee $(VIEWS)/logs/lef.log
+	python3 scripts/check_lef.py $(VIEWS)/rtu.lef --netlist $(RESULTS)/$(FINAL).v 2>&1 | tee -a $(VIEWS)/logs/lef.log
 
 # Each corner's model is written in an OpenROAD session of its own.
 # $(1) corner in the file name, $(2) the flow's Liberty list for it
