@@ -38,12 +38,24 @@ read_sdc $::env(VIEWS_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
+# The constraints as the session holds them must name no driver.
+file mkdir [file dirname $::env(VIEWS_LIB)]
+set held [file join [file dirname $::env(VIEWS_LIB)] rtu_$corner.held.sdc]
+write_sdc -no_timestamp $held
+set file [open $held r]
+set drivers [regexp -all -line {^set_driving_cell} [read $file]]
+close $file
+file delete $held
+if {$drivers > 0} {
+  puts "FAIL $drivers input drivers are set in the $corner session"
+  exit 1
+}
+
 # The SDC sets the output loads after the parasitics were read, and OpenSTA
 # times such a load wrongly until they are read again.
 read_spef $::env(VIEWS_SPEF)
 
 # MODEL
-file mkdir [file dirname $::env(VIEWS_LIB)]
 file delete -force $::env(VIEWS_LIB)
 write_timing_model -library_name rtu_$corner -cell_name rtu $::env(VIEWS_LIB)
 if {![file exists $::env(VIEWS_LIB)] || [file size $::env(VIEWS_LIB)] == 0} {
