@@ -135,8 +135,8 @@ OPENROAD := openroad -no_init -no_splash -exit -threads 2
 # A setting as the installed flow computes it for this design.
 flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: views gds lef lib netlist spef sdc
-views: gds lef lib netlist spef sdc
+.PHONY: views gds lef lib netlist spef sdc clones stage-table
+views: gds lef lib netlist spef sdc clones stage-table
 
 # The kit ships no layout for fakeram7_64x256, so each SRAM stands in the GDS
 # as the empty cell of that name that the flow let through (GDS_ALLOW_EMPTY in
@@ -207,6 +207,22 @@ lib: $(FINAL_DEPS)
 	$(call timing_model,ss,SLOW_LIB_FILES)
 	$(call timing_model,ff,FAST_LIB_FILES)
 
+# STAGE TABLE AND CLONE REPORT
+# Both are taken whole from the final database at SS with its parasitics.
+# The stage table fails only on a stage under the floor.
+stage-table: $(FINAL_DEPS)
+	@mkdir -p $(VIEWS)/logs
+	RESULTS_DIR=$(RESULTS) STAGE_ODB=$(RESULTS)/$(FINAL).odb STAGE_SPEF=$(RESULTS)/$(FINAL).spef \
+	  STAGE_OUT=$(VIEWS)/stage_table.txt \
+	  $(OPENROAD) scripts/stage_table.tcl 2>&1 | tee $(VIEWS)/logs/stage_table.log
+
+clones: $(FINAL_DEPS)
+	@mkdir -p $(VIEWS)/logs
+	VIEWS_LIBS="$(call flow_setting,SLOW_LIB_FILES)" VIEWS_ODB=$(RESULTS)/$(FINAL).odb \
+	  VIEWS_SPEF=$(RESULTS)/$(FINAL).spef VIEWS_SDC=$(CURDIR)/constraints/rtu_func.sdc \
+	  VIEWS_CLONES=$(REPORTS)/clones.tsv VIEWS_OUT=$(VIEWS)/clones.txt \
+	  $(OPENROAD) flow/views_clones.tcl 2>&1 | tee $(VIEWS)/logs/clones.log
+
 # SIGN-OFF
 # The build, the views, the sign-off command and the project's own checks
 # each run to the end whatever the others gave, and the summary lists them.
@@ -218,11 +234,12 @@ signoff:
 	  $(if $(SIGNOFF_ARGS),--signoff-args "$(SIGNOFF_ARGS)")
 
 # CHECKS
-.PHONY: check-floorplan stage-table fanout clock-tree
+.PHONY: check-floorplan stage-table-placed fanout clock-tree
 check-floorplan: place
 	openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
 
-stage-table: place
+# The placed database, timed on estimated wires and ideal clocks.
+stage-table-placed: place
 	openroad -no_init -no_splash -exit -threads 2 scripts/stage_table.tcl
 
 fanout: place

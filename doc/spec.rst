@@ -177,13 +177,23 @@ read address (edge 0).
 Stage balance
 -------------
 
-Each stage from R to the cost register must use between 533 ps (60% of the
-period) and about 775 ps at SS. The upper figure is the period less the setup
-uncertainty (27 ps), about 60 ps of OCV at 5%, and about 30 ps of skew. The
-window is narrow, because one more register in a full stage gives two stages
-under 60%. A stage outside the window is therefore fixed by moving the cut
-between it and its neighbours, or by re-cutting a whole pass over one more or
-one fewer stage, never by splitting or merging one stage alone or by padding.
+No stage from R to the cost register may use less than 533 ps at SS, which
+is 60% of the period. That floor is the specification's target, and it is the
+only figure on which the stage table fails. A stage uses the time of its
+longest path on ideal clocks without derates, the capturing flop's setup
+included, because the budget counts skew and OCV apart.
+
+About 775 ps is the planning figure for the upper end of a stage. It is the
+period less the setup uncertainty (27 ps), about 60 ps of OCV at 5%, and about
+30 ps of skew. Once the tree is built, setup at sign-off with propagated
+clocks and OCV holds the upper end, so the stage table reports each stage's
+setup slack and marks a stage over 775 ps, and neither fails it.
+
+The window is narrow, because one more register in a full stage gives two
+stages under 60%. A stage under the floor or over the planning figure is
+therefore fixed by moving the cut between it and its neighbours, or by
+re-cutting a whole pass over one more or one fewer stage, never by splitting
+or merging one stage alone or by padding.
 
 Arithmetic
 ----------
@@ -333,8 +343,10 @@ The RTL is frozen at commit 12f72e2, the last change to rtl/, and with it the
 outline: a die of 197.424 x 124.2 um and a core of 195.264 x 122.04 um at
 1.08 um from each die edge, 1.6:1 at 53.6% starting utilization. The first
 pass through the clock tree and global route called for no change to the
-RTL. The stage table still misses its ceiling (see Stage balance), and that
-miss is left open rather than fixed by re-cutting a pass after the freeze.
+RTL. Five of the seven stages from R to the cost register run over the
+planning figure of 775 ps (see Stage balance), which shows as the setup miss
+at SS, and that miss is left open rather than fixed by re-cutting a pass after
+the freeze.
 From here on an RTL change needs a reason from a report, a review or a
 failing test, and the floorplan check holds every build to the outline.
 

@@ -62,7 +62,8 @@ echo "commit $commit, results $results" | tee -a "$summary"
 # make eco rebuilds every stage whose inputs differ from its stamp, which
 # in a clean checkout is every stage. The views need its results.
 final_files=($final.odb $final.gds $final.v $final.spef)
-view_files=(rtu.gds rtu.lef rtu_ss.lib rtu_ff.lib rtu.v rtu.spef rtu_func.sdc rtu_shift.sdc)
+view_files=(rtu.gds rtu.lef rtu_ss.lib rtu_ff.lib rtu.v rtu.spef rtu_func.sdc rtu_shift.sdc
+  sdc_readback.txt stage_table.txt clones.txt)
 have_files() {
   local folder=$1 file
   shift
@@ -75,8 +76,11 @@ build_flow() {
   [ "$final" = 6_final ] && stage=finish
   make --no-print-directory "$stage" && have_files "$results" "${final_files[@]}"
 }
+# The flow step has just built the final database, so the views take it as
+# it stands and run no stage again.
 build_views() {
-  make --no-print-directory views FINAL="$final" && have_files build/views "${view_files[@]}"
+  make --no-print-directory views FINAL="$final" VIEWS_ONLY=1 RESULTS="$results" REPORTS="$reports" &&
+    have_files build/views "${view_files[@]}"
 }
 if [ "$build" -eq 0 ]; then
   record FAIL flow "not run (--checks-only)"
@@ -110,18 +114,16 @@ fi
 # utilization counts every instance and the final database holds the filler.
 step floorplan "FLOORPLAN CHECK PASSED" \
   env RESULTS_DIR="$results" openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
-# The stage table reads the constraints as committed, without the built tree,
-# because its window leaves skew and OCV out. With propagated clocks every
-# stage would also count its launch latency.
+# The stage table is timed again here, so that --checks-only judges it too.
+# It fails only on a stage under the floor and reports each stage's slack.
 step stage_table "STAGE TABLE PASSED" \
-  env RESULTS_DIR="$results" PLACED_ODB="$results/$final.odb" PLACED_SDC=constraints/rtu_func.sdc \
-  openroad -no_init -no_splash -exit -threads 2 scripts/stage_table.tcl
+  make --no-print-directory stage-table FINAL="$final" VIEWS_ONLY=1 RESULTS="$results"
 step fanout "FANOUT CHECK PASSED" \
   env RESULTS_DIR="$results" REPORTS_DIR="$reports" PLACED_ODB="$results/$final.odb" \
   openroad -no_init -no_splash -exit -threads 2 scripts/check_fanout.tcl
 # The clock tree check times each corner in a session of its own and fails
 # the target when any corner fails.
-step clock_tree "" make --no-print-directory clock-tree FINAL="$final"
+step clock_tree "" make --no-print-directory clock-tree FINAL="$final" VIEWS_ONLY=1 RESULTS="$results"
 step scan_shift "check_scan_shift: PASS" \
   bash scripts/check_scan_shift.sh "$results/$final.odb" --out "$checks/scan_shift"
 step vt_mix "check_vt_mix: PASS" \

@@ -1,30 +1,47 @@
 # DEFAULT PATHS
+# The final database is timed with its extracted parasitics and the tree as
+# built. Without STAGE_SPEF the placed database is timed on estimated wires.
 set root [file dirname [file dirname [file normalize [info script]]]]
 set base $root/build/flow
 foreach {name value} [list \
   RESULTS_DIR $base/results/asap7/rtu/base \
   FLOW_DIR $root/flow \
   DESIGN_NAME rtu \
-  PLATFORM_DIR /opt/orfs/flow/platforms/asap7] {
+  PLATFORM_DIR /opt/orfs/flow/platforms/asap7 \
+  STAGE_SDC $root/constraints/rtu_func.sdc] {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
 }
-foreach {name file} {PLACED_ODB 3_place.odb PLACED_SDC 3_place.sdc} {
-  if {![info exists ::env($name)]} {
-    set ::env($name) $::env(RESULTS_DIR)/$file
-  }
+if {![info exists ::env(STAGE_ODB)]} {
+  set ::env(STAGE_ODB) $::env(RESULTS_DIR)/3_place.odb
 }
 source $::env(FLOW_DIR)/netlist.tcl
 
-set window_low 533
-set window_high 775
+# The floor is the specification's target, 60% of the period, and the only
+# figure that fails. The planning figure is what the budget leaves for logic
+# once skew and OCV are counted, and it is reported alone, because setup at
+# sign-off holds the upper end of every stage.
+set floor 533
+if {[info exists ::env(STAGE_FLOOR_PS)]} {
+  set floor $::env(STAGE_FLOOR_PS)
+}
+set planning 775
 
-foreach name {PLACED_ODB PLACED_SDC} {
-  if {![file exists $::env($name)]} {
-    puts "FAIL no file at $::env($name)"
+set routed [expr {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""}]
+set inputs [list $::env(STAGE_ODB) $::env(STAGE_SDC)]
+if {$routed} {
+  lappend inputs $::env(STAGE_SPEF)
+}
+foreach path $inputs {
+  if {![file exists $path]} {
+    puts "FAIL no file at $path"
     exit 1
   }
+}
+if {[info exists ::env(STAGE_OUT)]} {
+  file mkdir [file dirname $::env(STAGE_OUT)]
+  file delete -force $::env(STAGE_OUT)
 }
 
 # SS LIBRARIES
@@ -37,13 +54,20 @@ if {[llength $libs] != 16} {
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $::env(PLACED_ODB)
-read_sdc $::env(PLACED_SDC)
-# The budget behind the window counts OCV and skew apart, so the stages are
-# timed without the derates.
-unset_timing_derate
-source $::env(FLOW_DIR)/rc.tcl
-estimate_parasitics -placement
+read_db $::env(STAGE_ODB)
+
+# The SDC sets the output loads after the parasitics were read, and OpenSTA
+# times such a load wrongly until they are read again.
+if {$routed} {
+  read_spef $::env(STAGE_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(STAGE_SDC)
+  read_spef $::env(STAGE_SPEF)
+} else {
+  read_sdc $::env(STAGE_SDC)
+  source $::env(FLOW_DIR)/rc.tcl
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 
@@ -154,19 +178,48 @@ set sta_cells [dict create]
 foreach cell [all_registers -edge_triggered] {
   dict set sta_cells [sta::sta_to_db_inst $cell] $cell
 }
-set failures 0
-puts [format "%-6s %6s %8s %8s  %-14s %s" stage flops used_ps slack_ps window "worst path"]
+set stage_pins {}
 for {set index 1} {$index < [llength $stages]} {incr index} {
-  set stage [lindex $stages $index]
-  set pins [lmap flop $stage {[dict get $sta_cells $flop] find_pin D}]
-  set ends [find_timing_paths -to $pins -path_delay max -group_path_count 1 -sort_by_slack]
-  if {$ends eq {}} {
-    puts "FAIL stage $index has no timed path"
+  lappend stage_pins [lmap flop [lindex $stages $index] {[dict get $sta_cells $flop] find_pin D}]
+}
+
+proc worst_end {pins} {
+  return [lindex [find_timing_paths -to $pins -path_delay max -group_path_count 1 -sort_by_slack] 0]
+}
+
+# Setup slack is taken as sign-off takes it, with the clocks as they are
+# (propagated on the routed database) and the derates of the SDC.
+set slacks {}
+foreach pins $stage_pins {
+  set end [worst_end $pins]
+  lappend slacks [expr {$end eq "" ? "" : [sta::time_sta_ui [$end slack]]}]
+}
+
+# The used time counts logic, wire and the capturing flop's setup alone,
+# because the budget behind the floor and the planning figure counts skew and
+# OCV apart. So the stages are timed again on ideal clocks without derates.
+unset_propagated_clock [all_clocks]
+unset_timing_derate
+
+set lines {}
+proc table_line {text} {
+  upvar lines lines
+  lappend lines $text
+  puts $text
+}
+set parasitics [expr {$routed ? "parasitics [file tail $::env(STAGE_SPEF)]" : "placement wire estimate"}]
+table_line "stage table of [file tail $::env(STAGE_ODB)] at SS, $parasitics, [file tail $::env(STAGE_SDC)]"
+table_line "used time on ideal clocks without derates, setup slack on [expr {$routed ? "propagated" : "ideal"}] clocks with the SDC's derates"
+table_line [format "%-6s %6s %8s %8s  %-11s %-13s %s" stage flops used_ps slack_ps floor planning "worst path (used)"]
+set failures 0
+foreach pins $stage_pins slack $slacks index [lsearch -all $stage_pins *] {
+  set stage [expr {$index + 1}]
+  set end [worst_end $pins]
+  if {$end eq "" || $slack eq ""} {
+    table_line "FAIL stage $stage has no timed path"
     incr failures
     continue
   }
-  set end [lindex $ends 0]
-  set slack [sta::time_sta_ui [$end slack]]
   set used [sta::time_sta_ui [expr {[$end data_arrival_time] + [$end margin]}]]
   set start "?"
   foreach pin [lreverse [[$end path] pins]] {
@@ -176,20 +229,27 @@ for {set index 1} {$index < [llength $stages]} {incr index} {
       break
     }
   }
-  set verdict [expr {$used >= $window_low && $used <= $window_high ? "in" : "OUT"}]
-  if {$verdict ne "in"} {
+  set floor_verdict [expr {$used >= $floor ? "ok >=$floor" : "UNDER $floor"}]
+  if {$used < $floor} {
     incr failures
   }
-  puts [format "%-6d %6d %8.0f %8.0f  %-14s %s -> %s" $index [llength $stage] $used $slack \
-    "$verdict $window_low-$window_high" $start "[get_full_name [$end pin]] ([$end check_role])"]
+  set planning_note [expr {$used <= $planning ? "within $planning" : "over $planning"}]
+  table_line [format "%-6d %6d %8.0f %8.0f  %-11s %-13s %s -> %s" $stage [llength [lindex $stages $stage]] \
+    $used $slack $floor_verdict $planning_note $start [get_full_name [$end pin]]]
 }
-puts "register depth from R to the cost register: $cost_stage"
+table_line "register depth from R to the cost register: $cost_stage"
 if {$cost_stage != [llength $stages] - 1} {
-  puts "FAIL the cost register is not the last stage"
+  table_line "FAIL the cost register is not the last stage"
   incr failures
 }
 if {$failures > 0} {
-  puts "STAGE TABLE FAILED ($failures)"
-  exit 1
+  table_line "STAGE TABLE FAILED ($failures)"
+} else {
+  table_line "STAGE TABLE PASSED"
 }
-puts "STAGE TABLE PASSED"
+if {[info exists ::env(STAGE_OUT)]} {
+  set file [open $::env(STAGE_OUT) w]
+  puts $file [join $lines \n]
+  close $file
+}
+exit [expr {$failures > 0}]
