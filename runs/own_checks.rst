@@ -3,7 +3,10 @@ Own checks on bad inputs
 
 Each of the project's own checks was run once on an input made bad on
 purpose, in a scratch folder under build/, to show that it fails. None of
-these inputs is committed.
+these inputs is committed. The checks of the hand-off views and the stage
+table as it now stands were run the same way on a copy of the routed
+database 6_final of commit eb26ae6's build, in a scratch folder outside the
+checkout.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +53,24 @@ these inputs is committed.
    * - scripts/check_scan_shift.sh
      - placed netlist with the lockup latch replaced by a wire, run with ``apb_clk`` 2 ns ahead
      - chain 0 measures 466 instead of 467, exit 1
+   * - scripts/stage_table.tcl
+     - the routed database 6_final of commit eb26ae6's build, with the floor raised to 725 ps (``STAGE_FLOOR_PS=725 make stage-table``) and to 800 ps
+     - stage 6 at 721 ps is ``UNDER 725``, ``STAGE TABLE FAILED (1)`` and make stops; six stages under 800 ps, ``STAGE TABLE FAILED (6)``, exit 1
+   * - flow/views_sdc_check.tcl
+     - the committed rtu_func.sdc read as a stand-alone copy, on the same database
+     - ``read_sdc stopped`` at line 38, where it sources the sign-off helper, exit 1
+   * - flow/views_sdc_check.tcl
+     - a written rtu_func.sdc with the ``core_clk`` reference pin renamed to a register that does not exist
+     - STA-0363 and STA-0130 during the read, 2 failures, exit 1
+   * - scripts/check_lef.py
+     - the abstract as the earlier flow/views_lef.tcl wrote it, and the new abstract with ``cu_valid`` moved to the south edge
+     - obstructions on M9 and the implant layers and a whole-area M8 obstruction, 2 failures; ``cu_valid on the south edge, not north``; exit 1 both
+   * - flow/views_lib.tcl
+     - a copy of the script that reads the SDC with its input drivers
+     - ``FAIL 593 input drivers are set in the ss session``, no model written, exit 1
+   * - flow/views_clones.tcl
+     - a clone list with one copy that the database does not hold
+     - ``FAIL clone ... is gone from 6_final.odb``, exit 1
    * - scripts/check_clock_tree.tcl
      - the tree database of the run in runs/cts_route.rst, at FF, with the port-path bar tightened to 1% of the period or 10 ps (``CLOCK_PORT_PCT=1 CLOCK_PORT_PS=10``)
      - ``core_clk`` register 12.3 ps off the mean against 10 ps, exit 1

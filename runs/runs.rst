@@ -133,6 +133,8 @@ Records:
 - eco_pass.rst: the second build from an empty folder, the ECO stage's run
   and why its database is not used, ``make signoff FINAL=6_final`` to its
   end with its summary, and where the IR drop comes from.
+- handoff_views.rst: the hand-off views, stage table and clone report written
+  from the routed database 6_final of commit eb26ae6's build.
 
 Report excerpts from the design of record (commit cdb457a, built by .ci/run
 from a clean checkout in 16 minutes) are in stage_table.txt, clones.txt and
