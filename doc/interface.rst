@@ -383,6 +383,32 @@ APB reset alone (``apb_rst_n`` low, ``core_rst_n`` high):
 - These outcomes hold when the ``apb_clk`` period is at least twice the
   ``core_clk`` period, as it is at 5 ns and 889 ps.
 
+APB reset followed by a core reset:
+
+- A core reset must not start (``core_rst_n`` falling) within five
+  ``apb_clk`` periods after ``apb_rst_n`` rises, 25 ns at the specification's
+  clocks. All outcomes of this section hold under this rule.
+- The rule follows from the synchronizer depths. The APB reset holds the echo
+  of the core reset flag low until the third ``apb_clk`` edge after
+  ``apb_rst_n`` rises (two stages of the reset synchronizer and the reset
+  register). From the fourth edge the echo again follows the two-stage flag
+  synchronizer, whose output can still show a flag that the core has
+  cleared in the meantime. The core sees that echo within two ``core_clk``
+  edges, and a core reset raises its flag at the second ``core_clk`` edge
+  after ``core_rst_n`` falls. A core reset that starts five ``apb_clk``
+  periods after the APB reset therefore raises its flag after the core sees
+  the echo as the APB side has it, because four ``apb_clk`` periods and two
+  ``core_clk`` periods are less than five ``apb_clk`` periods whenever the
+  clock ratio above holds.
+- Outside the rule, one access can end with ``apb_pslverr`` = 1 and still
+  take effect, and its effect is not overwritten by the second core reset.
+  This needs an APB reset that no rising ``apb_clk`` edge samples low, ending
+  while the core clears the flag of an earlier core reset, and a short core
+  reset that starts two to four ``apb_clk`` periods later. The core takes the
+  stale echo as the answer to the new flag and clears it, carries out the
+  next request, and the APB side, which sees the new flag only after it has
+  raised that request, ends the access with an error.
+
 After either reset ends, the first transfer on every port of that domain
 works. The CU and candidate ports take their first transfer as soon as
 ``cu_ready`` and ``cand_ready`` rise, which is a few cycles after
@@ -411,5 +437,7 @@ Where requests meet
      - completes with ``apb_pslverr`` = 1, no effect
    * - APB reset during an access
      - the access is abandoned; a write that had reached the core takes effect
+   * - Core reset within five ``apb_clk`` periods after an APB reset
+     - not allowed; one access can end with ``apb_pslverr`` = 1 and take effect
    * - CTRL.enable cleared while work is queued
      - no new beat or candidate is taken, taken work completes

@@ -1374,6 +1374,9 @@ module rtu_tb;
   localparam real SECOND_PULSES_NS [4] = '{2.0, 2.7, 4.1, 11.2};
   localparam int GAP_STEPS = 68;                 // gaps of 5.0 to 60.6 ns in steps of 0.83 ns
   localparam int RECOVERY_TRIES = 24;            // accesses after the second reset before the error window must end
+  localparam real APB_CORE_GAP_NS = 25.0;        // five apb_clk periods, the least the interface allows
+  localparam real APB_RESET_NS = 0.6;            // sampled low by no rising apb_clk edge in most cases
+  localparam int LEAD_STEPS = 72;                // APB reset ends 0.8 to 7.9 ns before the first core reset, in 0.1 ns steps
 
   typedef enum int {THROUGH_WRITE, BETWEEN_WRITES, FIRST_CYCLE} placement_t;
 
@@ -1531,6 +1534,63 @@ module rtu_tb;
     if (!clean) fail($sformatf("%s: CTRL restore after the resets did not end cleanly", what));
   endtask
 
+  // A long core reset, a short APB reset that ends shortly before it, and a
+  // second core reset exactly APB_CORE_GAP_NS after the APB reset. No access
+  // is in flight over the APB reset, and writes then run without a pause, so
+  // the first one is set up in the first APB cycle after it. Every access is
+  // judged as in the double resets.
+  task automatic apb_then_core_case(input realtime lead_ns);
+    string what;
+    bit resets_done;
+    bit clean;
+    what = $sformatf("APB reset ending %0.1f ns before a core reset ends, core reset %0.1f ns after it", lead_ns,
+                     APB_CORE_GAP_NS);
+    resets_done = 1'b0;
+    apb_budget = 0;
+    while (apb_state != APB_IDLE || apb_request) @(apb_tick);
+    fork
+      begin
+        logic [1:0] value;
+        int clean_after;
+        int tries;
+        value = 2'd0;
+        clean_after = 0;
+        tries = 0;
+        while (!(resets_done && clean_after >= 1)) begin
+          double_reset_access(1'b1, value, what, clean);
+          value = (value == 2'd2) ? 2'd0 : value + 2'd1;
+          if (resets_done) begin
+            if (clean && apb_result_start_ns > reset_rise_ns[reset_rise_ns.size() - 1]) clean_after++;
+            tries++;
+            if (tries > RECOVERY_TRIES)
+              fatal($sformatf("%s: accesses still fail %0d accesses after the second reset", what, RECOVERY_TRIES));
+          end
+        end
+      end
+      begin
+        fork
+          pulse_core_reset(20.0);
+          begin
+            #(20.0 - lead_ns - APB_RESET_NS);
+            apb_rst_n = 1'b0;
+            #(APB_RESET_NS);
+            apb_rst_n = 1'b1;
+            apb_budget = -1;
+            #(APB_CORE_GAP_NS);
+            pulse_core_reset(2.0);
+          end
+        join
+        resets_done = 1'b1;
+      end
+    join
+
+    // READ BACK AND RESTORE
+    double_reset_access(1'b0, 2'd0, {what, ", read back"}, clean);
+    if (!clean) fail($sformatf("%s: CTRL read back after the resets did not end cleanly", what));
+    double_reset_access(1'b1, 2'd3, {what, ", restore"}, clean);
+    if (!clean) fail($sformatf("%s: CTRL restore after the resets did not end cleanly", what));
+  endtask
+
   // The cases run with the block idle and the pass-through bus streaming.
   task automatic run_double_resets();
     int index;
@@ -1548,6 +1608,15 @@ module rtu_tb;
     end
     $display("double core resets: %0d cases, %0d CTRL accesses, %0d with pslverr, %0d cut by a reset, %0d set up in one",
              3 * GAP_STEPS, double_accesses, double_errors, double_cut, double_during);
+
+    // APB RESET, THEN A CORE RESET
+    double_accesses = 0;
+    double_errors = 0;
+    double_cut = 0;
+    double_during = 0;
+    for (int step = 0; step < LEAD_STEPS; step++) apb_then_core_case(0.8 + 0.1 * step);
+    $display("APB reset, then a core reset %0.1f ns later: %0d cases, %0d CTRL accesses, %0d with pslverr, %0d cut by a reset, %0d set up in one",
+             APB_CORE_GAP_NS, LEAD_STEPS, double_accesses, double_errors, double_cut, double_during);
     ctrl_unsure = 1'b0;
     ctrl_model = 2'b11;
     count_enable_model = 1'b1;
