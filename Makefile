@@ -213,6 +213,18 @@ picture-final: $(FINAL_STAGE)
 	PICTURE_ODB=$(RESULTS)/$(FINAL).odb PICTURE_PNG=$(WORK)/rtu_final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 
+# FORMAL
+# The surviving mutant of the CU load's ready path is proved by k-induction
+# to change no output. LOAD_MUTANT_TASK=visible runs the same check on a
+# sibling mutant that does change the outputs, and must fail.
+FORMAL_DIR       ?= build/formal
+LOAD_MUTANT_TASK ?= prove
+
+.PHONY: prove-load-mutant
+prove-load-mutant:
+	@mkdir -p $(FORMAL_DIR)
+	sby -f -d $(FORMAL_DIR)/load_mutant_$(LOAD_MUTANT_TASK) tests/formal/load_mutant.sby $(LOAD_MUTANT_TASK)
+
 # SCAN SHIFT
 .PHONY: scan-shift
 scan-shift: place
