@@ -137,9 +137,10 @@ requirements and the changed architecture.
 Found during verification
 -------------------------
 
-These hazards were found by stress runs of the APB and register units outside
+V1 and V2 were found by stress runs of the APB and register units outside
 the testbench, at clock ratios other than the specification's. V1 is settled
-by a rule on the reset timing, with the RTL unchanged. V2 is open.
+by a rule on the reset timing, with the RTL unchanged. V2 is open. V3 comes
+from the sign-off mutant check and is no fault.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +161,8 @@ by a rule on the reset timing, with the RTL unchanged. V2 is open.
      - low
      - None. The interface requires the APB clock period to be at least twice the core clock period, which the specification's clocks meet with a ratio of 5.6.
      - ``apb_reset`` at the specification's clocks
+   * - V3
+     - A mutant of the CU load's ready logic that takes bank 0 for the no-beat path of a load at word 64 or above survives every testbench run.
+     - none
+     - None needed. A load may start on a side only when every candidate of that side has finished its bank 0 reads, and the sweep then reads one word each cycle, so the last bank 1 read comes before the load reaches word 64 and both banks are free there. Proved by k-induction over the load unit, the candidate queue and the sweep with LANES = 8. The LANES = 4 build is not covered.
+     - ``make prove-load-mutant``, in CI

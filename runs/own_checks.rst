@@ -50,6 +50,12 @@ these inputs is committed.
    * - scripts/check_scan_shift.sh
      - placed netlist with the lockup latch replaced by a wire, run with ``apb_clk`` 2 ns ahead
      - chain 0 measures 466 instead of 467, exit 1
+   * - tests/formal/load_mutant.sby (``make prove-load-mutant``)
+     - the same check on the sibling mutant that takes bank 1 for the no-beat path, which is committed as the proof's second task (``LOAD_MUTANT_TASK=visible``)
+     - the mutant's assertion fails in cycle 6 of the bounded run, exit 2. The proof itself passes by k-induction at depth 4 in 42 s
+   * - tb/rtu_tb.sv, the ``core_reset`` cases of an APB reset followed by a core reset
+     - testbench copy with the gap from the APB reset to the second core reset cut from 25 ns to 20 ns, and to 15 ns
+     - 2 and 45 of the 72 cases end with a CTRL write that returned ``apb_pslverr`` and still took effect, BENCH FAIL
    * - scripts/check_clock_tree.tcl
      - the tree database of the run in runs/cts_route.rst, at FF, with the port-path bar tightened to 1% of the period or 10 ps (``CLOCK_PORT_PCT=1 CLOCK_PORT_PS=10``)
      - ``core_clk`` register 12.3 ps off the mean against 10 ps, exit 1
