@@ -389,25 +389,27 @@ APB reset followed by a core reset:
   ``apb_clk`` periods after ``apb_rst_n`` rises, 25 ns at the specification's
   clocks. All outcomes of this section hold under this rule.
 - The rule follows from the synchronizer depths. The APB reset holds the echo
-  of the core reset flag low until the third ``apb_clk`` edge after
+  of the core reset flag low up to the third ``apb_clk`` edge after
   ``apb_rst_n`` rises (two stages of the reset synchronizer and the reset
-  register). From the fourth edge the echo again follows the two-stage flag
+  register). From the fourth edge, at most four ``apb_clk`` periods after
+  ``apb_rst_n`` rises, the echo again follows the two-stage flag
   synchronizer, whose output can still show a flag that the core has
-  cleared in the meantime. The core sees that echo within two ``core_clk``
-  edges, and a core reset raises its flag at the second ``core_clk`` edge
-  after ``core_rst_n`` falls. A core reset that starts five ``apb_clk``
-  periods after the APB reset therefore raises its flag after the core sees
-  the echo as the APB side has it, because four ``apb_clk`` periods and two
-  ``core_clk`` periods are less than five ``apb_clk`` periods whenever the
-  clock ratio above holds.
+  cleared in the meantime. A core reset raises its flag at the second
+  ``core_clk`` edge after ``core_rst_n`` falls, on the echo that the core's
+  two-stage synchronizer took at the edge before ``core_rst_n`` fell. With one
+  more edge allowed for a sample that resolves late, that echo is the one
+  from the fourth edge or later when ``core_rst_n`` falls more than two
+  ``core_clk`` periods after that edge. Five ``apb_clk`` periods cover four
+  ``apb_clk`` periods and two ``core_clk`` periods whenever the clock ratio
+  above holds.
 - Outside the rule, one access can end with ``apb_pslverr`` = 1 and still
   take effect, and its effect is not overwritten by the second core reset.
   This needs an APB reset that no rising ``apb_clk`` edge samples low, ending
   while the core clears the flag of an earlier core reset, and a short core
-  reset that starts two to four ``apb_clk`` periods later. The core takes the
-  stale echo as the answer to the new flag and clears it, carries out the
-  next request, and the APB side, which sees the new flag only after it has
-  raised that request, ends the access with an error.
+  reset that starts about two to four ``apb_clk`` periods later. The core
+  takes the stale echo as the answer to the new flag and clears it, then
+  carries out the next request, and the APB side, which sees the new flag
+  only after it has raised that request, ends the access with an error.
 
 After either reset ends, the first transfer on every port of that domain
 works. The CU and candidate ports take their first transfer as soon as
