@@ -154,7 +154,7 @@ from the sign-off mutant check and is no fault.
    * - V1
      - An APB reset forces the echo low before the APB side has seen the flag fall. If it ends within a cycle or two of a flag clear and a core reset follows at once, one access can end with an error and still take effect. Seen once in 48,000 mixed-reset cases at a 2.0 ns core clock and a 5.0 ns APB clock. It also occurs at 889 ps and 5 ns when a short core reset starts two to four APB cycles after an APB reset shorter than one APB cycle: the ``core_reset`` phase below, run with its gap shortened, fails in 45 of 72 cases at 15 ns and in 2 of 72 at 20 ns.
      - low
-     - A rule on the reset timing, derived from the synchronizer depths: no core reset may start within five ``apb_clk`` periods after ``apb_rst_n`` rises (interface, Resets). The RTL is unchanged.
+     - A rule on the reset timing, derived from the synchronizer depths: no core reset may start within five ``apb_clk`` periods after ``apb_rst_n`` rises (Shortite-RTU interface, Resets). The RTL is unchanged.
      - ``core_reset`` (72 cases at the rule's limit of 25 ns: a 0.6 ns APB reset ending 0.8 to 7.9 ns before the end of a 20 ns core reset, writes from the first APB cycle after it, a 2 ns core reset 25 ns after it, every access judged)
    * - V2
      - After a short APB reset alone, the APB side can raise its next request before the acknowledge of the abandoned request has crossed back, and completes it with that acknowledge and the wrong read data. Seen at a 2.0 ns core clock with a 3.1 ns APB clock, never at 889 ps and 5 ns.
