@@ -53,6 +53,9 @@ these inputs is committed.
    * - tests/formal/load_mutant.sby (``make prove-load-mutant``)
      - the same check on the sibling mutant that takes bank 1 for the no-beat path, which is committed as the proof's second task (``LOAD_MUTANT_TASK=visible``)
      - the mutant's assertion fails in cycle 6 of the bounded run, exit 2. The proof itself passes by k-induction at depth 4 in 42 s
+   * - tests/formal/load_mutant.sby (``make prove-load-mutant``)
+     - copy of the proof with the sweep built for LANES = 4, which reads every second cycle
+     - the induction step fails on the invariant that a load trails the sweep holding its bank 1 by 63 words, status UNKNOWN, exit 4
    * - tb/rtu_tb.sv, the ``core_reset`` cases of an APB reset followed by a core reset
      - testbench copy with the gap from the APB reset to the second core reset cut from 25 ns to 20 ns, and to 15 ns
      - 2 and 45 of the 72 cases end with a CTRL write that returned ``apb_pslverr`` and still took effect, BENCH FAIL
