@@ -1,6 +1,5 @@
 Own checks on bad inputs
-========================
-
+=================
 Each of the project's own checks was run once on an input made bad on
 purpose, in a scratch folder under build/, to show that it fails. None of
 these inputs is committed. The checks of the hand-off views and the stage
@@ -71,6 +70,16 @@ checkout.
    * - flow/views_clones.tcl
      - a clone list with one copy that the database does not hold
      - ``FAIL clone ... is gone from 6_final.odb``, exit 1
+=======
+   * - tests/formal/load_mutant.sby (``make prove-load-mutant``)
+     - the same check on the sibling mutant that takes bank 1 for the no-beat path, which is committed as the proof's second task (``LOAD_MUTANT_TASK=visible``)
+     - the mutant's assertion fails in cycle 6 of the bounded run, exit 2. The proof itself passes by k-induction at depth 4 in 42 s
+   * - tests/formal/load_mutant.sby (``make prove-load-mutant``)
+     - copy of the proof with the sweep built for LANES = 4, which reads every second cycle
+     - the induction step fails on the invariant that a load trails the sweep holding its bank 1 by 63 words, status UNKNOWN, exit 4
+   * - tb/rtu_tb.sv, the ``core_reset`` cases of an APB reset followed by a core reset
+     - testbench copy with the gap from the APB reset to the second core reset cut from 25 ns to 20 ns, and to 15 ns
+     - 2 and 45 of the 72 cases end with a CTRL write that returned ``apb_pslverr`` and still took effect, BENCH FAIL
    * - scripts/check_clock_tree.tcl
      - the tree database of the run in runs/cts_route.rst, at FF, with the port-path bar tightened to 1% of the period or 10 ps (``CLOCK_PORT_PCT=1 CLOCK_PORT_PS=10``)
      - ``core_clk`` register 12.3 ps off the mean against 10 ps, exit 1
