@@ -38,7 +38,7 @@ FLOORPLAN_IN   := $(COMMON) flow/floorplan.mk flow/pins.tcl \
 	flow/macros.tcl flow/fences.tcl flow/pdn.tcl
 PLACE_IN       := $(COMMON) flow/place.mk flow/place_post.tcl flow/clone.tcl flow/scan_stitch.tcl flow/spares.tcl \
 	flow/place_repair.tcl flow/clone_report.tcl flow/place_done.tcl
-CTS_IN         := $(COMMON) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/corner_report.tcl
+CTS_IN         := $(COMMON) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/corner_report.tcl
 GRT_IN         := $(COMMON) flow/route.mk flow/post_grt.tcl flow/corner_report.tcl
 ROUTE_IN       := $(COMMON) flow/route.mk
 FINISH_IN      := $(COMMON) flow/finish.mk flow/final_corners.tcl flow/corner_report.tcl

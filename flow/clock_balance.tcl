@@ -1,0 +1,199 @@
+# LEAVES
+# The tree builder can hang a register straight on an upper-level buffer
+# beside the buffers that it drives. One such pin (u_pass/pass_out_valid on a
+# BUFx24 of the third level) had 62.8 ps of clock slew at the typical corner
+# against 60. Every register clock pin on such a net is moved to the leaf
+# below it whose driver is nearest, so all registers hang on leaves.
+proc tree_loads {net} {
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|CLKBUF)} $master] && [$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend buffers [[$inst findITerm Y] getNet]
+    } elseif {[regexp {^(SDFH|DFF|DHL|DLL)} $master]} {
+      lappend registers $iterm
+    }
+  }
+  return [list $buffers $registers]
+}
+
+proc leaves_below {net} {
+  set leaves {}
+  set pending [lindex [tree_loads $net] 0]
+  while {[llength $pending]} {
+    set pending [lassign $pending below]
+    set buffers [lindex [tree_loads $below] 0]
+    if {$buffers eq {}} {
+      lappend leaves $below
+    } else {
+      lappend pending {*}$buffers
+    }
+  }
+  return $leaves
+}
+
+set moved 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [tree_loads $net] buffers registers
+  if {$buffers eq {} || $registers eq {}} {
+    continue
+  }
+  set leaves [leaves_below $net]
+  foreach iterm $registers {
+    set box [[$iterm getInst] getBBox]
+    set best {}
+    foreach leaf $leaves {
+      set driver_box [[[$leaf getFirstOutput] getInst] getBBox]
+      set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $leaf $distance]
+      }
+    }
+    if {$best eq {}} {
+      continue
+    }
+    puts "clock leaf: [[$iterm getInst] getName] moved from [$net getName] to [[lindex $best 0] getName]"
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    incr moved
+  }
+}
+utl::info FLW 948 "Moved $moved register clock pins from upper tree levels to leaves."
+estimate_parasitics -placement
+
+# GATE BALANCE
+# The tree builder leaves the branches behind the clock gates up to 40 ps
+# ahead of the registers on the ungated tree. Each branch whose registers are
+# more than 8 ps early at the slow corner gets delay buffers ahead of its
+# gate, as many as that round's measured delay a buffer calls for, and the
+# tree is timed again, for up to three rounds. A late branch is left as it
+# is: moving its gate up the tree made it later still, through the longer
+# wire and the upper buffer's new load.
+proc gate_registers {gate} {
+  set found {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [tree_loads $net] buffers registers
+    lappend pending {*}$buffers
+    foreach iterm $registers {
+      lappend found [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $found
+}
+
+proc gate_means {} {
+  lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
+  set latency {}
+  dict for {pin corners} $register_pins {
+    dict set latency [string map {\\ {}} [get_full_name $pin]] [dict get $corners slow]
+  }
+  set means {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set values {}
+    foreach name [gate_registers $inst] {
+      if {[dict exists $latency $name]} {
+        lappend values [dict get $latency $name]
+      }
+    }
+    if {$values ne {}} {
+      dict set means [$inst getName] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  return [list [dict get $register_means slow] $means]
+}
+
+proc spread {means} {
+  set values [dict values $means]
+  return [format "%.1f to %.1f ps" [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
+}
+
+set block [ord::get_db_block]
+
+# Registers straight on the ungated tree set the reference.
+proc ungated_mean {} {
+  lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
+  set latency {}
+  dict for {pin corners} $register_pins {
+    dict set latency [string map {\\ {}} [get_full_name $pin]] [dict get $corners slow]
+  }
+  set values {}
+  set pending [list [[ord::get_db_block] findNet core_clk]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lassign [tree_loads $net] buffers registers
+    lappend pending {*}$buffers
+    foreach iterm $registers {
+      set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[dict exists $latency $name]} {
+        lappend values [dict get $latency $name]
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set delay_buffer BUFx4_ASAP7_75t_L
+set step 20e-12
+set delay_buffers 0
+lassign [gate_means] all_mean means
+set target [ungated_mean]
+set first_spread [spread $means]
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  dict for {name mean} $means {
+    set offset [expr {$target - $mean}]
+    if {$offset <= 8e-12} {
+      continue
+    }
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    set box [$gate getBBox]
+    set count [expr {max(1, round($offset / $step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set stem [regsub -all {[^A-Za-z0-9]} $name _]_delay_${round}_$index
+      insert_buffer -buffer_cell $delay_buffer -net [[$clock_pin getNet] getName] \
+        -load_pins [get_pins $name/CLK] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name $stem -net_name ${stem}_net
+      [$clock_pin getNet] setSigType CLOCK
+      incr delay_buffers
+    }
+    dict set added $name $count
+    incr changed
+  }
+  estimate_parasitics -placement
+  set old_means $means
+  lassign [gate_means] all_mean means
+  set target [ungated_mean]
+  # Measured delay per added buffer, for the next round.
+  set gains {}
+  dict for {name count} [expr {[info exists added] ? $added : {}}] {
+    lappend gains [expr {([dict get $means $name] - [dict get $old_means $name]) / $count}]
+  }
+  if {$gains ne {}} {
+    set step [expr {max(5e-12, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+  }
+  unset -nocomplain added
+  utl::info FLW 949 [format "Clock gate balance round %d: %d gates delayed, %.1f ps a buffer; branch means now %s against the ungated registers' %.1f ps (slow)" \
+    $round $changed [expr {$step * 1e12}] [spread $means] [expr {$target * 1e12}]]
+  if {$changed == 0} {
+    break
+  }
+}
+utl::info FLW 955 "Clock gates: $delay_buffers delay buffers; branch means $first_spread before, [spread $means] after (slow)"
