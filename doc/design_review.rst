@@ -188,8 +188,8 @@ will show each fix.
    * - F1
      - Setup at SS misses by 38.3 ps on 85 of 18,025 endpoints, worst from the row pass (``u_row/partial[322]``) into the transpose buffer. On that path the launching branch arrives 370 ps after the edge (late-derated) and the capturing one 319 ps (early-derated), because the two gated branches stand at different depths, so the tree takes 51 ps from a full stage.
      - high
-     - Clock gates are moved to the centre of their registers before the tree, the tree is built with ``-balance_levels``, and after it each gated branch is brought to the registers' mean latency at SS, with delay buffers ahead of early gates and late gates moved one level up.
-     - setup at SS in sign-off on the second floorplan; the gated branch means before and after in the clock tree stage's log (FLW-946)
+     - Clock gates are moved to the centre of their registers before the tree, and after it each gated branch more than 8 ps early against the registers on the ungated tree at SS gets delay buffers ahead of its gate, timed again each round. If setup still misses with the sign-off parasitics, the stage is re-cut by the specification's rule.
+     - setup at SS in sign-off on the second floorplan; the gated branch means before and after in the clock tree stage's log (FLW-955)
    * - F2
      - The stage table fails on stages 1, 3 and 4 of seven at 798, 851 and 777 ps against 775 ps. That figure was a planning figure for skew and OCV, which setup at sign-off judges with propagated clocks. The specification's target is the 533 ps floor, and no stage is under it.
      - low
@@ -219,7 +219,7 @@ will show each fix.
      - Clock-pin slew at TT is 62.8 ps against 60 ps at ``u_pass/pass_out_valid``, whose clock pin hangs on a BUFx24 of the tree's third level beside the leaf buffers that it drives. The buffer is already the largest, so sizing cannot help.
      - low
      - After the tree, every register on an upper-level buffer is moved to the nearest leaf below it.
-     - sign-off clocks (slew at TT) and ``make clock-tree`` at TT on the second floorplan; the count of moved pins in the clock tree stage's log (FLW-945)
+     - sign-off clocks (slew at TT) and ``make clock-tree`` at TT on the second floorplan; the count of moved pins in the clock tree stage's log (FLW-948)
    * - F8
      - The routed database holds 3,808 hold cells, most of them between one scan flop's QN and the next one's SI, from a hold margin of 15 ps on top of the 8 ps uncertainty. The first clock tree run, before the HB delay cells were freed for hold repair, inserted 8,367 buffers.
      - low

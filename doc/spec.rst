@@ -310,30 +310,30 @@ pass-through data stages.
 Clock tree
 ----------
 
-The tree builder runs from the placed design with the stock settings and
-``-balance_levels``, with steps of our own before and after it. On the first
-floorplan the worst setup path, from the row pass into the transpose buffer,
-was launched 370 ps after the edge (late-derated) and captured 319 ps after it
-(early-derated), because the two gated branches stood at different depths. The
-tree thus took 51 ps from a full stage. The steps below hold every gated
-branch to the registers' mean instead.
+The tree builder runs from the placed design with the stock settings, with
+steps of our own before and after it. On the first floorplan the worst setup
+path, from the row pass into the transpose buffer, was launched 370 ps after
+the edge (late-derated) and captured 319 ps after it (early-derated), because
+the gated branches stood at different latencies. The tree thus took 51 ps
+from a full stage. The steps below hold the gated branches to the registers
+on the ungated tree instead.
 
 - Before the tree, each clock gate is moved to the centre of the registers
   that it drives. Global placement pulls a gate towards its enable logic, up
   to 42 um from its registers, and the branch below it then needs an extra
   level.
-- ``-balance_levels`` asks for as many levels under a gate as in the ungated
-  tree beside it. This OpenROAD reported the option as obsolete (CTS-0132) in
-  the first full pass, so the balancing step below is the one that we count
-  on.
 - After the tree, every register hung directly on an upper-level buffer,
   beside the buffers that it drives, is moved to the nearest leaf below it.
   On the first floorplan ``u_pass/pass_out_valid`` hung on a BUFx24 of the
   third level, with 62.8 ps of clock-pin slew at TT against 60 ps.
-- Each gated branch is then brought to the mean latency of all registers at
-  SS. A branch more than 10 ps early gets delay buffers (BUFx4, about 20 ps
-  each) ahead of its gate, and one more than 30 ps late has its gate moved one
-  level up the tree, which makes it about 40 ps earlier.
+- Each gated branch whose registers are more than 8 ps early against the
+  mean of the registers on the ungated tree, at SS, then gets delay buffers
+  (BUFx4) ahead of its gate. The tree is timed again after each round, and
+  the next round uses the delay that a buffer was measured to add (about
+  25 ps). A late branch is left as it is, because moving its gate up the tree
+  made it later still in a trial, through the longer wire and the upper
+  buffer's new load. This OpenROAD ignores the tree builder's
+  ``-balance_levels`` (CTS-0132), so it is not used.
 
 The SRAM clock pins are taken off the tree before it is built and hung on the
 ungated ``core_clk`` tree after it, each through a buffer of its own at the

@@ -1,0 +1,101 @@
+Second floorplan
+================
+
+This pass rebuilt the block from the floorplan on, with every layout fix
+that the first full pass pointed to (doc/design_review.rst, F1 to F9). The
+RTL and synthesis are those of the first full pass, and the synthesis stage
+was kept. The stages after placement ran on ten threads.
+
+Changes
+-------
+
+- Power grid: M8 and M9 straps 2.0 um wide (the technology's maximum for
+  M8) and 1.0 um apart on a 6.0 um pitch per rail pair, against 1.6 um on a
+  21.6 um pitch before; M7 straps 0.608 um wide. The bump sources in
+  signoff/rtu.toml are printed from the floorplan's straps by
+  scripts/bump_sources.tcl: 90 points for the eight VDD bumps and 70 for the
+  six VSS bumps, each bump feeding the two or three straps of its rail under
+  its 16 um pad.
+- SRAM stacks: a channel of 2.16 um (both halos) between the two macros of a
+  stack. The floorplan check now fails on abutted macros, and did so on the
+  first floorplan's database.
+- Scan: the stitching step buffers the 25 scan ports that it connects
+  (FLW-954).
+- Spare cells: 56 groups, 616 cells (FLW-961).
+- Repair: slew and capacitance margins of 20% in every repair; hold margin
+  10 ps above the uncertainty, against 15 ps.
+- Clock tree: 90 clock gates moved to the centre of their registers before
+  the tree (FLW-943); after it, gated branches more than 8 ps early against
+  the registers on the ungated tree get delay buffers ahead of their gates.
+
+Clock tree
+----------
+
+The first attempt brought each gated branch to the mean of all registers,
+with delay buffers ahead of early gates and late gates moved one level up.
+It shifted the branch means rather than narrowing them, because the target
+itself moved with every change and a gate moved up the tree arrived later
+through the longer wire:
+
+.. code-block:: text
+
+   [INFO FLW-0946] Clock gates: 15 delayed, 10 moved up; gated branch means 338.0 to 396.1 ps
+   before, 353.0 to 411.2 ps after, against the registers' mean of 370.7 ps (slow)
+   tree after repair slow: setup WNS -28.3 ps TNS -869 ps, hold WNS 17.5 ps TNS 0 ps
+   [INFO RSZ-0032] Inserted 912 hold buffers.
+   global route slow: setup WNS -56.4 ps TNS -3557 ps, hold WNS 13.0 ps TNS 0 ps
+
+Its detailed route was stopped by the kernel for lack of memory (signal 9,
+25 GB at 90% of the first iteration, beside an ECO trial of 22 GB), and it
+was not started again. A second attempt, tried first in a session on the
+placed design without repair, takes the registers on the ungated tree as the
+reference, which the delay buffers do not move, measures each round's delay
+a buffer, and leaves late branches alone. That one is in flow/clock_balance.tcl
+and built this pass:
+
+.. code-block:: text
+
+   [INFO FLW-0949] Clock gate balance round 1: 44 gates delayed, 25.0 ps a buffer; branch means
+   now 366.9 to 396.1 ps against the ungated registers' 376.1 ps (slow)
+   [INFO FLW-0955] Clock gates: 51 delay buffers; branch means 338.0 to 396.1 ps before,
+   368.4 to 396.1 ps after (slow)
+   tree after repair slow: setup WNS -21.2 ps TNS -413 ps, hold WNS 17.1 ps TNS 0 ps
+   tree after repair fast: setup WNS 178.1 ps TNS 0 ps, hold WNS 9.7 ps TNS 0 ps
+   tree after repair core_clk slow: 5538 registers, latency mean 388.2 ps, min 365.7 ps, max 407.1 ps, spread 41.4 ps
+
+Every early branch now lies within 8 ps of the ungated registers. The late
+ones stay up to 20 ps after them. The SRAM clocks stand 78.9 to 102.8 ps
+ahead of the registers' mean at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS unless stated
+     - First floorplan (second build)
+     - Second floorplan
+   * - register latency spread after the tree
+     - 54.1 ps
+     - 41.4 ps
+   * - setup after the tree's repair
+     - -33.7 ps (TNS -292 ps)
+     - -21.2 ps (TNS -413 ps)
+   * - hold cells added by the tree stage
+     - not counted (3,808 hold cells in 6_final)
+     - 195
+   * - setup after global route's repair
+     - -52.1 ps (TNS -1966 ps)
+     - -42.1 ps (TNS -1924 ps)
+   * - hold after global route, SS and FF
+     - +15.4 ps, +14.3 ps
+     - +11.3 ps, +9.8 ps
+   * - hold cells added by global route
+     - not counted
+     - 174
+   * - global route overflow
+     - 0
+     - 0
+
+Hold cells fell from 3,808 to 369 by the end of global route. Most of the
+first floorplan's were on scan hops, where the 15 ps margin on top of the
+8 ps uncertainty asked more than a flop's own clock-to-output gives, and the
+tree's 54 ps of spread added to that on hops between branches.
