@@ -41,8 +41,8 @@ CTS_IN         := $(COMMON) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/
 GRT_IN         := $(COMMON) flow/route.mk flow/post_grt.tcl flow/corner_report.tcl
 ROUTE_IN       := $(COMMON) flow/route.mk
 FINISH_IN      := $(COMMON) flow/finish.mk flow/final_corners.tcl flow/corner_report.tcl
-ECO_IN         := $(COMMON) flow/cts.mk flow/finish.mk flow/eco.tcl flow/corner_report.tcl \
-	scripts/check_clock_tree.tcl
+ECO_IN         := $(COMMON) flow/cts.mk flow/finish.mk flow/eco.tcl flow/eco_extract.tcl \
+	flow/corner_report.tcl
 SYNTH_OUT      := 1_2_yosys.v 1_synth.odb
 FLOORPLAN_OUT  := 2_floorplan.odb 2_floorplan.sdc
 PLACE_OUT      := 3_place.odb 3_place.sdc
@@ -110,8 +110,10 @@ finish: route
 	$(call stage,finish,$(FINISH_IN),$(ROUTE_OUT),$(FINISH_OUT),do-finish do-gds)
 
 # ECO
-# The 7_eco views are removed first, so that a failed ECO leaves none behind.
-# With nothing to repair, they are copies of the 6_final views.
+# The 7_eco views are removed first, and the ECO writes them only when no
+# judged figure ends worse than in 6_final, so that a failed ECO leaves none
+# behind. With nothing to repair, they are copies of the 6_final views. The
+# router's count of violations in 6_final is read from 5_route_drc.rpt.
 ECO_RUN := do-klayout_tech do-klayout run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 eco: finish
 	$(call stage,eco,$(ECO_IN),$(FINISH_OUT),$(ECO_OUT),$(ECO_RUN),rm -f $(addprefix $(RESULTS)/,$(ECO_OUT)))

@@ -9,26 +9,113 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 
 set results $::env(RESULTS_DIR)
+set ::flow_dir [file dirname [file normalize [info script]]]
 read_db $results/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
-# CONSTRAINTS AND PARASITICS
-# The constraints pick their reference pins from the clock arrivals that they
-# see, so the extracted parasitics are read ahead of them. They are read again
-# afterwards because a load set after read_spef is timed wrongly until then.
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/6_final.spef
+# PARASITICS
+# Both corners take the routed wires' parasitics, extracted with the flow's
+# rules in a session of its own, because extraction rewrites the wires that
+# it reads (the router's patches are dropped) and the unchanged wires must
+# stay as they are. The kit has one
+# set of rules, so one file serves both corners. The database after the ECO
+# is extracted the same way, so that the figures before and after compare.
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/6_final.spef
+proc extract_parasitics_of {odb spef} {
+  set ::env(ECO_EXTRACT_ODB) $odb
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  file delete -force $spef
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $::flow_dir/eco_extract.tcl >@ stdout 2>@ stderr
+  if {![file readable $spef]} {
+    utl::error FLW 976 "the extraction of $odb wrote no $spef"
+  }
+  read_parasitics $spef
 }
 
-# TIMING BEFORE
-source [file join [file dirname [info script]] corner_report.tcl]
+# The constraints pick their reference pins from the clock arrivals that they
+# see, so the parasitics are read ahead of them. They are read again
+# afterwards because a load set after read_spef is timed wrongly until then.
+set spef_before $::env(OBJECTS_DIR)/6_final_extracted.spef
+extract_parasitics_of $results/6_final.odb $spef_before
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_parasitics $spef_before
+
+source $::flow_dir/corner_report.tcl
 corner_report "eco before"
+
+# ROUTING VIOLATIONS
+# Counted from the detailed router's own report, before and after.
+proc router_violations {report} {
+  if {![file readable $report]} {
+    utl::error FLW 972 "no detailed route report $report"
+  }
+  set count 0
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          dict set nets [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $stream
+  return [list $count [dict keys $nets]]
+}
+
+# FIGURES
+# Each figure is judged as printed, in ps or as a count. Slew and
+# capacitance misses are counted at each corner from the limit checks' own
+# reports. Fanout is not counted: sta::max_fanout_violation_count crashes
+# this OpenROAD (signal 11 in CheckFanouts::check).
+set ::figure_names {
+  setup_wns_slow   {setup WNS at SS (ps)}         higher
+  setup_tns_slow   {setup TNS at SS (ps)}         higher
+  hold_wns_slow    {hold WNS at SS (ps)}          higher
+  hold_wns_fast    {hold WNS at FF (ps)}          higher
+  slew_slow        {slew misses at SS}            lower
+  slew_fast        {slew misses at FF}            lower
+  capacitance_slow {capacitance misses at SS}     lower
+  capacitance_fast {capacitance misses at FF}     lower
+  router           {router violations}            lower
+}
+proc limit_misses {check corner stage} {
+  set report $::env(REPORTS_DIR)/7_eco_${stage}_${check}_$corner.rpt
+  file delete -force $report
+  report_check_types -$check -violators -scenes $corner > $report
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+proc eco_figures {stage router_count} {
+  set ps {{seconds} {format %.1f [expr {$seconds * 1e12}]}}
+  dict set figures setup_wns_slow [apply $ps [sta::worst_slack_scene slow max]]
+  dict set figures setup_tns_slow [apply $ps [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
+  dict set figures hold_wns_slow [apply $ps [sta::worst_slack_scene slow min]]
+  dict set figures hold_wns_fast [apply $ps [sta::worst_slack_scene fast min]]
+  foreach check {max_slew max_capacitance} key {slew capacitance} {
+    foreach corner {slow fast} {
+      dict set figures ${key}_$corner [limit_misses $check $corner $stage]
+    }
+  }
+  dict set figures router $router_count
+  return $figures
+}
+
+lassign [router_violations $::env(REPORTS_DIR)/5_route_drc.rpt] drc_count drc_nets
+set before [eco_figures before $drc_count]
 
 set misses {}
 foreach corner {slow fast} {
@@ -39,29 +126,21 @@ foreach corner {slow fast} {
     }
   }
 }
-
-# DESIGN RULES
-# Slew and capacitance against Liberty's and the SDC's limits at both
-# corners, as the finished database's parasitics give them. Fanout is not
-# counted here: sta::max_fanout_violation_count crashes this OpenROAD
-# (signal 11 in CheckFanouts::check, seen on the placed database).
-proc design_rule_misses {} {
-  set found {}
-  foreach {name count} [list slew [sta::max_slew_violation_count] \
-      capacitance [sta::max_capacitance_violation_count]] {
-    if {$count > 0} {
-      lappend found "$count $name violations"
-    }
+foreach key {slew_slow slew_fast capacitance_slow capacitance_fast} {
+  if {[dict get $before $key] > 0} {
+    lappend misses "[dict get $before $key] [lindex $::figure_names [lsearch -exact $::figure_names $key]+1]"
   }
-  return $found
 }
-lappend misses {*}[design_rule_misses]
+if {$drc_count > 0} {
+  lappend misses "$drc_count routing violations on [llength $drc_nets] nets"
+}
 
 # PORT BUFFERS
 # Every port that switches meets a buffer on the block's side. Scan stitching
 # joins the chain ends to scan_out and the cloned flops to scan_en after the
 # flow has buffered the ports, so some of these meet logic directly. Clock
-# ports and outputs that a tie cell drives are left out.
+# ports, ports held by case analysis and outputs that a tie cell drives are
+# left out.
 set ::clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -76,8 +155,10 @@ proc unbuffered_ports {} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
+    set name [$bterm getName]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} ||
-        [dict exists $::clock_ports [$bterm getName]]} {
+        [dict exists $::clock_ports $name] ||
+        [sta::pin_case_logic_value [sta::get_port_pin_error port [get_ports $name]]] in {0 1}} {
       continue
     }
     if {[$bterm getIoType] eq "INPUT"} {
@@ -88,13 +169,13 @@ proc unbuffered_ports {} {
         }
       }
       if {$logic > 0} {
-        lappend found [$bterm getName]
+        lappend found $name
       }
     } elseif {[$bterm getIoType] eq "OUTPUT"} {
       set driver [$net getFirstOutput]
       if {$driver ne "NULL" && ![is_buffer $driver] &&
           ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
-        lappend found [$bterm getName]
+        lappend found $name
       }
     }
   }
@@ -105,71 +186,48 @@ if {$port_misses ne {}} {
   lappend misses "[llength $port_misses] ports without a buffer ([join $port_misses {, }])"
 }
 
-# CLOCK-PIN SLEW
-# The specification bounds clock-pin slew at the typical corner, which this
-# session does not load. The clock tree check, run on 6_final at that corner
-# in a session of its own, names the tree cells that drive a clock pin over
-# the bar. It may fail on other items; only the list is read here.
-set root [file dirname [file dirname [file normalize [info script]]]]
-set slew_list $::env(REPORTS_DIR)/7_eco_clock_slew.txt
-file delete -force $slew_list
-catch {exec env CLOCK_CORNER=typical CLOCK_TREE_ODB=$results/6_final.odb \
-  CLOCK_TREE_SPEF=$results/6_final.spef CLOCK_SLEW_DRIVERS=$slew_list \
-  openroad -no_init -no_splash -exit -threads 2 $root/scripts/check_clock_tree.tcl} clock_check
-puts $clock_check
-if {![file readable $slew_list]} {
-  utl::error FLW 973 "the clock tree check at the typical corner wrote no list $slew_list"
-}
-set stream [open $slew_list]
-set clock_drivers [lsearch -all -inline -not [split [read $stream] "\n"] {}]
-close $stream
-if {$clock_drivers ne {}} {
-  lappend misses "clock-pin slew over the bar behind [llength $clock_drivers] tree cells"
-}
-
-# ROUTING VIOLATIONS
-# The nets named in the detailed router's last report get their wires
-# destroyed and are routed again with the repaired ones.
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-if {![file readable $drc_report]} {
-  utl::error FLW 972 "no detailed route report $drc_report"
-}
-set drc_nets {}
-set drc_count 0
-set stream [open $drc_report]
-foreach line [split [read $stream] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr drc_count
-  } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach source $sources {
-      if {[string match net:* $source]} {
-        dict set drc_nets [string range $source 4 end] 1
-      }
-    }
+# NOTHING TO REPAIR
+proc print_figures {before after} {
+  utl::info FLW 977 [format "%-26s %10s %10s" figure before after]
+  foreach {key name direction} $::figure_names {
+    utl::info FLW 978 [format "%-26s %10s %10s" $name [dict get $before $key] \
+      [expr {$after eq {} ? "-" : [dict get $after $key]}]]
   }
 }
-close $stream
-if {$drc_count > 0} {
-  lappend misses "$drc_count routing violations on [dict size $drc_nets] nets"
-}
-
-# NOTHING TO REPAIR
 if {$misses eq {}} {
+  print_figures $before {}
   foreach extension {odb def v spef gds} {
     file copy -force $results/6_final.$extension $results/7_eco.$extension
   }
-  puts "eco: timing, design rules, port buffers, clock-pin slew and routing are clean, 6_final copied unchanged to 7_eco"
+  puts "eco: timing, design rules, port buffers and routing are clean, 6_final copied unchanged to 7_eco"
   exit
 }
 puts "eco: repairing [join $misses {, }]"
 
-# REPAIR
-set_dont_use $::env(DONT_USE_CELLS)
-remove_fillers
-global_route -start_incremental
-
+# REPAIR SETUP
 # Master, place and connections of every cell, to find afterwards the cells
 # that the repair and the legalizer changed and the nets on their pins.
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+
+# A cell's footprint is its master's size and pin shapes, so that a swap
+# between threshold voltages, which keeps both, leaves its nets' wires valid.
+proc footprint {master} {
+  set name [$master getName]
+  if {![info exists ::footprints($name)]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    set ::footprints($name) $shapes
+  }
+  return $::footprints($name)
+}
 proc cell_state {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -178,12 +236,40 @@ proc cell_state {inst} {
       lappend pins [[$iterm getMTerm] getName] [$net getName]
     }
   }
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  return [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient] $pins]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
 }
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
+# The nets that a repair changes are estimated from their Steiner trees,
+# while every other net keeps its extracted parasitics. Without a source
+# set, the repairs fall back to wire load models (EST-0027). The global
+# routing source fails here, because the routes that the router rebuilds
+# from the routed database's guides do not reach every pin (RSZ-0074 in
+# repair_design, signal 11 in the setup repair's buffer removal). The
+# incremental global route starts first, so that it sees every change.
+global_route -start_incremental
+est::set_parasitics_src placement
+
+# The repairs legalize each new buffer on the placer's grid, which only a
+# legalization builds. One with every cell locked builds it and moves
+# nothing.
+proc lock_cells {cells} {
+  set locked {}
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+set locked [lock_cells [$block getInsts]]
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # Each repair runs on, whatever the one before it gave. A repair that stops
@@ -195,40 +281,17 @@ proc eco_step {name script} {
     puts "eco: $name stopped: $message"
     lappend ::stopped "$name ($message)"
   }
-}
-
-# Clock tree cells one size up in their family and threshold voltage, so
-# that the tree keeps its cells' kind and only the slow edges get faster.
-proc next_size {master} {
-  if {![regexp {^([A-Z]+)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> family vt]} {
-    return NULL
-  }
-  set best NULL
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      set name [$candidate getName]
-      if {[regexp "^${family}x\[0-9p\]+f?${vt}\$" $name] && ![string match *x1p* $name] &&
-          ![string match *xp* $name] && [sta::find_liberty_cell $name] ne "NULL" &&
-          [$candidate getWidth] > [$master getWidth] &&
-          ($best eq "NULL" || [$candidate getWidth] < [$best getWidth])} {
-        set best $candidate
-      }
+  set slacks {}
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      lappend slacks [format "%s %s %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+        [expr {[sta::worst_slack_scene $corner $side] * 1e12}]]
     }
   }
-  return $best
-}
-foreach name $clock_drivers {
-  set inst [$block findInst $name]
-  set bigger [expr {$inst eq "NULL" ? "NULL" : [next_size [$inst getMaster]]}]
-  if {$bigger eq "NULL"} {
-    lappend ::stopped "clock cell $name has no larger size"
-    continue
-  }
-  puts "eco: clock cell $name [[$inst getMaster] getName] -> [$bigger getName]"
-  $inst swapMaster $bigger
+  puts "eco: after $name: [join $slacks {, }]"
 }
 
-# A buffer beside each unbuffered port, on the port's side of the net.
+# PORT BUFFERS
 set port_buffer [expr {[info exists ::env(ECO_PORT_BUFFER)] ? $::env(ECO_PORT_BUFFER) : "BUFx4_ASAP7_75t_R"}]
 foreach name $port_misses {
   set bterm [$block findBTerm $name]
@@ -250,25 +313,26 @@ foreach name $port_misses {
   }
 }
 
-# The routed database's global routes cannot always be rebuilt into a tree
-# for a net (RSZ-0074 on a flop's output in an earlier run), and only moves
-# that add buffers or clones need that tree. So setup is first repaired by
-# sizing, threshold voltage and pin swaps alone, and the full repair runs
-# only where that leaves a miss. The design rules come first, with a margin
-# of 10% for the difference between the flow's extraction and sign-off's.
+# DESIGN RULES AND TIMING
+# Slew and capacitance first, with a margin of 10% for the difference from
+# sign-off's timing. Setup is then repaired by sizing, threshold voltage and
+# pin swaps alone, and with buffers only where that leaves a miss, because
+# every new buffer is a new net to route. Hold is repaired only where it is
+# missed, with the flow's margin. No repair removes a buffer: merging the
+# two nets' routes fails on routes rebuilt from guides (GRT-0703), and the
+# removal's slew estimate crashes (signal 11 in Resizer::stitchTrees).
 eco_step "design rules" {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
 eco_step "setup by sizing" {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
 }
 if {min([sta::worst_slack_scene slow max], [sta::worst_slack_scene fast max]) < 0} {
   eco_step "setup" {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
   }
 }
-# Hold is repaired only where it is missed, since every hold buffer is a
-# net to route again; the flow's margin then applies.
 if {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) < 0} {
   eco_step "hold" {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -276,17 +340,17 @@ if {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) < 
 }
 
 # LEGALIZATION
-# Every cell that kept its master is locked, so that only new and resized
-# cells move and the routes of the others stay valid.
-set locked {}
+# Every cell that kept its footprint is locked, so that only new and resized
+# cells move and the wires of the others stay valid.
+set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 0] eq [footprint [$inst getMaster]]} {
+    lappend kept $inst
   }
 }
+set locked [lock_cells $kept]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -297,55 +361,95 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGED NETS
+# Only the nets on a pin that was added, removed, resized or moved lose their
+# wires, with the nets that the router's report of the input names.
 set changed {}
+set changes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set state [cell_state $inst]
-  if {[dict exists $before $name]} {
-    set old [dict get $before $name]
-    dict unset before $name
+  if {[dict exists $cells_before $name]} {
+    set old [dict get $cells_before $name]
+    dict unset cells_before $name
     if {$old eq $state} {
+      continue
+    }
+    set what {}
+    foreach index {0 1 2 3} item {footprint place orientation pins} {
+      if {[lindex $old $index] ne [lindex $state $index]} {
+        lappend what $item
+      }
+    }
+    lappend changes "changed $name [[$inst getMaster] getName] [join $what ,]"
+
+    # A cell that only had a pin moved to another net, such as a load that
+    # a new buffer took over, keeps the wires of its other pins' nets (its
+    # clock net among them).
+    if {$what eq "pins"} {
+      set old_pins [lindex $old 3]
+      set new_pins [lindex $state 3]
+      foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+        set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+        set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+        if {$old_net ne $new_net} {
+          foreach net [list $old_net $new_net] {
+            if {$net ne ""} {
+              dict set changed $net 1
+            }
+          }
+        }
+      }
       continue
     }
     foreach {pin net} [lindex $old 3] {
       dict set changed $net 1
     }
+  } else {
+    lappend changes "added $name [[$inst getMaster] getName]"
   }
   foreach {pin net} [lindex $state 3] {
     dict set changed $net 1
   }
 }
-dict for {name old} $before {
+dict for {name old} $cells_before {
+  lappend changes "removed $name"
   foreach {pin net} [lindex $old 3] {
     dict set changed $net 1
   }
 }
-
-foreach name [dict keys $drc_nets] {
+set stream [open $::env(REPORTS_DIR)/7_eco_changes.txt w]
+puts $stream [join $changes "\n"]
+close $stream
+foreach name $drc_nets {
   dict set changed $name 1
 }
 
-set rewired 0
+set rewired {}
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rewired
+    lappend rewired $name
   }
 }
-puts "eco: [dict size $changed] nets changed, wires destroyed on $rewired"
+set clock_nets [lsearch -all -inline -regexp $rewired {^clk|clock}]
+puts "eco: [llength $changes] cells added, changed or removed, [dict size $changed] nets changed, wires destroyed on [llength $rewired] ([llength $clock_nets] clock nets: [lrange $clock_nets 0 9])"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTE
-set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 10}]
-
-# The router can stop with DRT-1231 on the pin of a net that the ECO left
-# alone. Destroying that net's wires as well and routing again clears it.
+# Every net that kept its wires counts as routed, so the router's first
+# passes route only the nets without wires and leave the others in place.
+# It can stop with DRT-1231 on the pin of a net that the ECO left alone.
+# Destroying that net's wires as well and routing again clears it.
+set drc_report $::env(REPORTS_DIR)/7_eco_drc.rpt
+set route_iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ?
+  $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
 for {set attempt 1} {1} {incr attempt} {
+  file delete -force $drc_report
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
   } message]
   set log [utl::teeStringEnd]
   if {!$failed} {
@@ -378,41 +482,47 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# OUTPUTS
-# The database and the DEF are written ahead of extraction, which rewrites
-# the wires that it reads.
+# CANDIDATE VIEWS
+# Written under a name of their own and renamed only once every figure has
+# held, so that a failed ECO leaves no 7_eco views.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
-write_db $results/7_eco.odb
+set candidate $results/7_eco-unchecked
+write_db $candidate.odb
 deleteRoutingObstructions
-write_def $results/7_eco.def
-write_verilog -remove_cells [find_physical_only_masters] $results/7_eco.v
-
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/7_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/7_eco.spef
-}
+write_def $candidate.def
+write_verilog -remove_cells [find_physical_only_masters] $candidate.v
 
 # TIMING AFTER
+extract_parasitics_of $candidate.odb $candidate.spef
 corner_report "eco after"
-foreach item [concat $::stopped [design_rule_misses]] {
-  utl::warn FLW 974 "after the ECO: $item"
+lassign [router_violations $drc_report] drc_after
+set after [eco_figures after $drc_after]
+print_figures $before $after
+
+# VERDICT
+set worse {}
+foreach {key name direction} $::figure_names {
+  set old [dict get $before $key]
+  set new [dict get $after $key]
+  if {($direction eq "higher" && $new < $old) || ($direction eq "lower" && $new > $old)} {
+    lappend worse "$name $old -> $new"
+  }
+}
+foreach item $::stopped {
+  utl::warn FLW 974 "repair stopped: $item"
 }
 set port_misses [unbuffered_ports]
 if {$port_misses ne {}} {
-  utl::warn FLW 975 "after the ECO: ports without a buffer: [join $port_misses {, }]"
+  lappend worse "ports without a buffer: [join $port_misses {, }]"
 }
-foreach corner {slow fast} {
-  foreach side {max min} {
-    set worst [sta::worst_slack_scene $corner $side]
-    if {$worst < 0} {
-      utl::warn FLW 970 [format "%s %s still misses by %.1f ps after the ECO" $corner \
-        [expr {$side eq "max" ? "setup" : "hold"}] [expr {-$worst * 1e12}]]
-    }
-  }
+if {$worse ne {}} {
+  file rename -force $candidate.odb $results/7_eco-failed.odb
+  file delete -force $candidate.def $candidate.v $candidate.spef
+  utl::error FLW 979 "the ECO made the design worse, no 7_eco views written: [join $worse {; }]"
+}
+foreach extension {odb def v spef} {
+  file rename -force $candidate.$extension $results/7_eco.$extension
 }
 
 # GDS
