@@ -187,15 +187,26 @@ if {$port_misses ne {}} {
 }
 
 # NOTHING TO REPAIR
-proc print_figures {before after} {
-  utl::info FLW 977 [format "%-26s %10s %10s" figure before after]
+proc print_figures {before after label} {
+  utl::info FLW 977 [format "%-26s %10s %14s" figure before $label]
   foreach {key name direction} $::figure_names {
-    utl::info FLW 978 [format "%-26s %10s %10s" $name [dict get $before $key] \
+    utl::info FLW 978 [format "%-26s %10s %14s" $name [dict get $before $key] \
       [expr {$after eq {} ? "-" : [dict get $after $key]}]]
   }
 }
+proc worse_figures {before after} {
+  set worse {}
+  foreach {key name direction} $::figure_names {
+    set old [dict get $before $key]
+    set new [dict get $after $key]
+    if {($direction eq "higher" && $new < $old) || ($direction eq "lower" && $new > $old)} {
+      lappend worse "$name $old -> $new"
+    }
+  }
+  return $worse
+}
 if {$misses eq {}} {
-  print_figures $before {}
+  print_figures $before {} after
   foreach extension {odb def v spef gds} {
     file copy -force $results/6_final.$extension $results/7_eco.$extension
   }
@@ -339,6 +350,18 @@ if {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) < 
   }
 }
 
+# REPAIRED FIGURES
+# The repairs' own figures, from the extracted parasitics and the estimates
+# of the nets that they changed, are held to the same bars ahead of routing,
+# so that a repair that made a figure worse stops the stage without an hour
+# of detailed routing. The routed figures below still decide.
+set repaired [eco_figures repair $drc_count]
+print_figures $before $repaired "after repair"
+set worse [worse_figures $before $repaired]
+if {$worse ne {}} {
+  utl::error FLW 980 "the repairs made the design worse, stopped before routing: [join $worse {; }]"
+}
+
 # LEGALIZATION
 # Every cell that kept its footprint is locked, so that only new and resized
 # cells move and the wires of the others stay valid.
@@ -417,9 +440,6 @@ dict for {name old} $cells_before {
     dict set changed $net 1
   }
 }
-set stream [open $::env(REPORTS_DIR)/7_eco_changes.txt w]
-puts $stream [join $changes "\n"]
-close $stream
 foreach name $drc_nets {
   dict set changed $name 1
 }
@@ -432,8 +452,14 @@ foreach name [dict keys $changed] {
     lappend rewired $name
   }
 }
+foreach name $rewired {
+  lappend changes "rerouted $name"
+}
+set stream [open $::env(REPORTS_DIR)/7_eco_changes.txt w]
+puts $stream [join $changes "\n"]
+close $stream
 set clock_nets [lsearch -all -inline -regexp $rewired {^clk|clock}]
-puts "eco: [llength $changes] cells added, changed or removed, [dict size $changed] nets changed, wires destroyed on [llength $rewired] ([llength $clock_nets] clock nets: [lrange $clock_nets 0 9])"
+puts "eco: [expr {[llength $changes] - [llength $rewired]}] cells added, changed or removed, [dict size $changed] nets changed, wires destroyed on [llength $rewired] ([llength $clock_nets] clock nets: [lrange $clock_nets 0 9])"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -498,17 +524,10 @@ extract_parasitics_of $candidate.odb $candidate.spef
 corner_report "eco after"
 lassign [router_violations $drc_report] drc_after
 set after [eco_figures after $drc_after]
-print_figures $before $after
+print_figures $before $after after
 
 # VERDICT
-set worse {}
-foreach {key name direction} $::figure_names {
-  set old [dict get $before $key]
-  set new [dict get $after $key]
-  if {($direction eq "higher" && $new < $old) || ($direction eq "lower" && $new > $old)} {
-    lappend worse "$name $old -> $new"
-  }
-}
+set worse [worse_figures $before $after]
 foreach item $::stopped {
   utl::warn FLW 974 "repair stopped: $item"
 }
