@@ -264,25 +264,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 est::set_parasitics_src placement
 
-# The repairs legalize each new buffer on the placer's grid, which only a
-# legalization builds. One with every cell locked builds it and moves
-# nothing.
-proc lock_cells {cells} {
-  set locked {}
-  foreach inst $cells {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
-set locked [lock_cells [$block getInsts]]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
 # Each repair runs on, whatever the one before it gave. A repair that stops
 # with an error is counted as a miss and the ECO goes on with what it made.
 set ::stopped {}
@@ -365,15 +346,15 @@ if {$worse ne {}} {
 # LEGALIZATION
 # Every cell that kept its footprint is locked, so that only new and resized
 # cells move and the wires of the others stay valid.
-set kept {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] &&
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
       [lindex [dict get $cells_before $name] 0] eq [footprint [$inst getMaster]]} {
-    lappend kept $inst
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-set locked [lock_cells $kept]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -522,7 +503,16 @@ write_verilog -remove_cells [find_physical_only_masters] $candidate.v
 # TIMING AFTER
 extract_parasitics_of $candidate.odb $candidate.spef
 corner_report "eco after"
-lassign [router_violations $drc_report] drc_after
+# Without a report, the router's own count is taken, and only a count of
+# 0 passes.
+if {[file exists $drc_report]} {
+  lassign [router_violations $drc_report] drc_after
+} else {
+  set drc_after [detailed_route_num_drvs]
+  if {$drc_after != 0} {
+    utl::error FLW 972 "no detailed route report $drc_report for $drc_after violations"
+  }
+}
 set after [eco_figures after $drc_after]
 print_figures $before $after after
 
