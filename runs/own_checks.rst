@@ -56,6 +56,9 @@ these inputs is committed.
    * - scripts/check_clock_tree.tcl
      - the placed database of the same run, which has no clock tree, at FF
      - 5 failures, exit 1. Neither tree is built (217 ``core_clk`` and 13 ``apb_clk`` clock pins on the port nets), a ``core_clk`` port-path register lies 1330 ps off the mean, and clock-pin slew reaches 4496 ps
+   * - flow/eco.tcl, its check that no judged figure ends worse
+     - a scratch copy of the second pass's 6_final, with the hold margin forced to 0 (``HOLD_SLACK_MARGIN=0`` on the ECO recipe's command line), below the 11.4 ps of FF hold that the input has
+     - ``[ERROR FLW-0980] the repairs made the design worse, stopped before routing: hold WNS at FF (ps) 11.4 -> 7.0``, make exits with an error and no 7_eco view is written (runs/eco_rework.rst)
 
 The tree database of that run, read unchanged as a good input, reaches 64.1
 to 64.8 ps of slew at the four SRAM clock pins at SS, while no register or

@@ -117,6 +117,15 @@ hold is the worse of SS and FF.
      - 0
      - 886 router violations
      - not read
+   * - reworked ECO of that database (runs/eco_rework.rst)
+     - 3c77295 on a scratch copy, four threads
+     - 7_eco detailed route, killed for memory in its third pass
+     - -2.3 after the repairs, not routed
+     - -2.3 after the repairs, not routed
+     - +15.0 ps at FF after the repairs
+     - 0
+     - 845 after the second pass
+     - not read
 
 Records:
 
@@ -133,6 +142,9 @@ Records:
 - eco_pass.rst: the second build from an empty folder, the ECO stage's run
   and why its database is not used, ``make signoff FINAL=6_final`` to its
   end with its summary, and where the IR drop comes from.
+- eco_rework.rst: the ECO stage on the extracted parasitics, what failed on
+  the way, its repairs on the second build's database and its detailed route
+  that did not end.
 
 Report excerpts from the design of record (commit cdb457a, built by .ci/run
 from a clean checkout in 16 minutes) are in stage_table.txt, clones.txt and
