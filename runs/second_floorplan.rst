@@ -99,3 +99,45 @@ Hold cells fell from 3,808 to 369 by the end of global route. Most of the
 first floorplan's were on scan hops, where the 15 ps margin on top of the
 8 ps uncertainty asked more than a flop's own clock-to-output gives, and the
 tree's 54 ps of spread added to that on hops between branches.
+
+Row pass re-cut trial
+---------------------
+
+With setup still short at global route, the specification's remedy for a
+full stage was tried on a copy of the RTL: the row pass re-cut over three
+stages, and the cut between the blend and the row pass moved so that the
+blend stage adds only the low six bits of the residual sum and hands the
+upper bits on in carry-save form. The latency grew from 15 to 16 cycles. The
+testbench's twelve runs stayed bit-exact at 128 cycles a 32x32 candidate,
+LANES = 4 passed, coverage and mutants were unchanged
+(``signoff run --only lock,design,bench,coverage,mutants`` on the copy).
+
+The stage table on the synthesized netlist (unplaced, ideal clocks, no
+wires) of the copy and of this RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - This RTL: flops, used (ps)
+     - Re-cut copy: flops, used (ps)
+   * - R to B
+     - 88, 707
+     - 160, 502
+   * - B to row stage 1
+     - 585, 755
+     - 376, 519
+   * - row stage 1 to row stage 2
+     - none
+     - 264, 535
+   * - to the transpose buffer
+     - 1024, 822
+     - 1024, 597
+
+The re-cut was not adopted: its first two stages fall under the 533 ps
+floor. The four stages add up to only 2,153 ps against 2,284 ps for the three
+of this RTL, because the carry-save residual and the carry taken from the
+bits below each rounded result synthesise to shorter paths than the adders
+built from the present expressions. The next trial keeps the three stages
+and takes over only that arithmetic, which would shorten stages 1 to 3
+without a new cycle. It has not been tried.
