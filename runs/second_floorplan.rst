@@ -141,3 +141,56 @@ bits below each rounded result synthesise to shorter paths than the adders
 built from the present expressions. The next trial keeps the three stages
 and takes over only that arithmetic, which would shorten stages 1 to 3
 without a new cycle. It has not been tried.
+
+Global route
+------------
+
+``make grt`` on the balanced tree: no overflow (30.8% of the routing
+resources used), setup -56.3 ps before its repair and -42.1 ps after it:
+
+.. code-block:: text
+
+   global route slow: setup WNS -42.1 ps TNS -1924 ps, hold WNS 11.3 ps TNS 0 ps
+   global route fast: setup WNS 185.9 ps TNS 0 ps, hold WNS 9.8 ps TNS 0 ps
+   global route core_clk slow: 5538 registers, latency mean 403.7 ps, min 380.4 ps, max 426.3 ps, spread 45.9 ps
+
+Setup was not within a few ps, so the rule for starting detailed routing was
+not met. It was started all the same, because the first floorplan's database
+gained 14 ps from global route to sign-off, and only a routed database can
+judge the grid, the SRAM channel, the port buffers and the slew margins.
+
+Detailed route (not finished)
+-----------------------------
+
+``make finish`` on ten threads. Its violations by iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Violations
+     - 18,727
+     - 3,323
+     - 2,200
+     - 207
+     - 57
+     - 6
+     - 4
+     - 4
+
+The first iterations took 20 to 30 minutes each and the later ones about
+8 minutes. At 03:10 on the run's clock, 2 h 40 min in, it held 4 violations
+at its eighth iteration, which did not reach its end before these files were
+written. Which rules the 4 break is not known yet, because the router writes
+its report only when it ends. There is no 6_final of the second floorplan,
+so its grid, SRAM channel, slew margins, port buffers, tree and spare cells
+have not been through sign-off, and the first floorplan's 6_final remains
+the design of record.
