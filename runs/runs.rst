@@ -126,6 +126,24 @@ hold is the worse of SS and FF.
      - 0
      - 845 after the second pass
      - not read
+   * - second floorplan, gated branches to the registers' mean (runs/second_floorplan.rst)
+     - 3ef16dd and fa94e91
+     - global route; detailed route stopped by the kernel for memory
+     - -56.4
+     - -3557
+     - +10.0 ps at FF
+     - 0
+     - not routed
+     - not read
+   * - second floorplan, gated branches to the ungated registers (runs/second_floorplan.rst)
+     - 93a1217
+     - global route; detailed route at 4 violations in its eighth iteration, not ended
+     - -42.1
+     - -1924
+     - +9.8 ps at FF
+     - 0
+     - not routed
+     - not read
 
 Records:
 
@@ -147,6 +165,9 @@ Records:
 - eco_rework.rst: the ECO stage on the extracted parasitics, what failed on
   the way, its repairs on the second build's database and its detailed route
   that did not end.
+- second_floorplan.rst: the second floorplan (grid, SRAM channel, port
+  buffers, spare cells, clock tree balance, repair margins) through global
+  route, its detailed route that did not end, and the row pass re-cut trial.
 
 Report excerpts from the design of record (commit cdb457a, built by .ci/run
 from a clean checkout in 16 minutes) are in stage_table.txt, clones.txt and
