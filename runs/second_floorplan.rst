@@ -194,3 +194,44 @@ its report only when it ends. There is no 6_final of the second floorplan,
 so its grid, SRAM channel, slew margins, port buffers, tree and spare cells
 have not been through sign-off, and the first floorplan's 6_final remains
 the design of record.
+
+Detailed route and sign-off
+---------------------------
+
+The detailed route reached 0 violations at its eleventh iteration and the
+stage ended after 11,146 s, with the finish stage 315 s after it. The
+flow's own report:
+
+.. code-block:: text
+
+   finish slow: setup WNS -24.4 ps TNS -643 ps, hold WNS 16.2 ps TNS 0 ps
+   finish fast: setup WNS 192.6 ps TNS 0 ps, hold WNS 4.3 ps TNS 0 ps
+
+``signoff run signoff/rtu.toml -D final=6_final -j 10`` on that database
+(commit 26449d9, out folder of its own):
+
+.. code-block:: text
+
+   SIGNOFF FAIL rtu (not signed off): 22 passed; failed: rtl, grid, routing, electrical;
+   open: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- routing and electrical fail only because their pending rows no longer
+  match a miss: the two M4 spacing violations at the SRAMs are gone with the
+  channel, and slew, capacitance and the port buffers pass. DRC and LVS
+  pass.
+- slack: setup at SS -24.4 ps on 82 endpoints (TNS 0.643 ns), against
+  -38.3 ps on 85 on the first floorplan; hold +16.2 ps at SS and +4.3 ps at
+  FF.
+- clocks: ``u_pass/pass_out_valid`` still has 63.2 ps of clock-pin slew at
+  TT. The leaf step moved no pin (FLW-948), so the pin does not hang on a
+  buffer that also drives buffers, and its cause is still open.
+- grid: the 1,120 supply pins of the spare cells are on no net. The spare
+  step's ``global_connect`` did not tie them, and ir cannot count their
+  current, so the new grid's drop is not measured.
+- rtl: the command finds 3,428 of 5,511 registers whose next states differ
+  from the RTL, and 3 SRAM inputs, while equiv and all 24 gate-level bench
+  runs pass on the same netlist. This is new with the second floorplan and
+  its cause has not been found.
+
+runs/layout_second_floorplan.png is the routed layout, with the channel
+between the SRAMs of each stack.
