@@ -137,12 +137,12 @@ hold is the worse of SS and FF.
      - not read
    * - second floorplan, gated branches to the ungated registers (runs/second_floorplan.rst)
      - 93a1217
-     - global route; detailed route at 4 violations in its eighth iteration, not ended
-     - -42.1
-     - -1924
-     - +9.8 ps at FF
+     - 6_final, signed off in part (runs/second_floorplan.rst)
+     - -24.4
+     - -643
+     - +4.3 ps at FF
      - 0
-     - not routed
+     - 0 router violations; DRC and LVS pass
      - not read
 
 Records:
