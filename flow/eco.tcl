@@ -10,6 +10,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 
 set results $::env(RESULTS_DIR)
 set ::flow_dir [file dirname [file normalize [info script]]]
+source $::flow_dir/supplies.tcl
 read_db $results/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
@@ -186,6 +187,60 @@ if {$port_misses ne {}} {
   lappend misses "[llength $port_misses] ports without a buffer ([join $port_misses {, }])"
 }
 
+# SUPPLY PINS
+# Counted here so that an input whose only miss is an open supply pin is
+# still taken through the stage; connect_supplies ties them after the fill.
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  lappend misses "$open_supplies supply pins on no net"
+}
+
+# CLOCK PINS FAR FROM THEIR DRIVER
+# A clock pin of a register or clock gate that lies more than
+# ECO_CLOCK_PIN_REACH um (Manhattan, cell centres) from the tree cell that
+# drives it gets a buffer of its own half-way, since the wire alone breaks
+# the clock slew limit at TT. In the second floorplan's 6_final one pin is
+# that far, u_pass/pass_out_valid at 81 um (63.2 ps at TT); the next is at
+# 57.6 um and passes.
+set clock_pin_reach [expr {[info exists ::env(ECO_CLOCK_PIN_REACH)] ? $::env(ECO_CLOCK_PIN_REACH) : 60}]
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set far_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    lassign [cell_centre $inst] sx sy
+    lassign [cell_centre [$driver getInst]] dx dy
+    set reach [expr {(abs($sx - $dx) + abs($sy - $dy)) / double([$block getDbUnitsPerMicron])}]
+    if {$reach > $clock_pin_reach} {
+      lappend far_clock_pins [list [$inst getName]/[[$iterm getMTerm] getName] [$net getName] \
+        [expr {($sx + $dx) / 2.0 / [$block getDbUnitsPerMicron]}] \
+        [expr {($sy + $dy) / 2.0 / [$block getDbUnitsPerMicron]}] $reach]
+    }
+  }
+}
+if {$far_clock_pins ne {}} {
+  lappend misses "[llength $far_clock_pins] clock pins over $clock_pin_reach um from their driver"
+}
+
 # NOTHING TO REPAIR
 proc print_figures {before after label} {
   utl::info FLW 977 [format "%-26s %10s %14s" figure before $label]
@@ -305,27 +360,52 @@ foreach name $port_misses {
   }
 }
 
+# CLOCK PIN BUFFERS
+# insert_buffer appends a number to the names that it is given, so the new
+# net is found from the pin that it now drives.
+proc split_pin_name {pin} {
+  set at [string last / $pin]
+  return [list [string range $pin 0 [expr {$at - 1}]] [string range $pin [expr {$at + 1}] end]]
+}
+set clock_pin_buffer [expr {[info exists ::env(ECO_CLOCK_PIN_BUFFER)] ? $::env(ECO_CLOCK_PIN_BUFFER) : "BUFx4_ASAP7_75t_L"}]
+set count 0
+foreach far $far_clock_pins {
+  lassign $far pin net x y reach
+  set cell_name eco_clock_pin_[incr count]
+  eco_step "clock pin buffer $pin ([format %.1f $reach] um)" {
+    insert_buffer -buffer_cell $clock_pin_buffer -load_pins [get_pins $pin] \
+      -location [list $x $y] -buffer_name $cell_name -net_name ${cell_name}_net
+    lassign [split_pin_name $pin] owner term
+    [[[$block findInst $owner] findITerm $term] getNet] setSigType CLOCK
+  }
+}
+
 # DESIGN RULES AND TIMING
 # Slew and capacitance first, with a margin of 10% for the difference from
 # sign-off's timing. Setup is then repaired by sizing, threshold voltage and
 # pin swaps alone, and with buffers only where that leaves a miss, because
-# every new buffer is a new net to route. Hold is repaired only where it is
-# missed, with the flow's margin. No repair removes a buffer: merging the
+# every new buffer is a new net to route. Setup is repaired to a margin of
+# ECO_SETUP_MARGIN ps (5 unless set), since routing the changed nets moves
+# their slack by a few ps. No repair removes a buffer: merging the
 # two nets' routes fails on routes rebuilt from guides (GRT-0703), and the
 # removal's slew estimate crashes (signal 11 in Resizer::stitchTrees).
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 eco_step "design rules" {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
 eco_step "setup by sizing" {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering -skip_gate_cloning \
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
 }
-if {min([sta::worst_slack_scene slow max], [sta::worst_slack_scene fast max]) < 0} {
+if {min([sta::worst_slack_scene slow max], [sta::worst_slack_scene fast max]) < $setup_margin * 1e-12} {
   eco_step "setup" {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   }
 }
-if {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) < 0} {
+# Hold is repaired wherever it is under the flow's margin, not only where it
+# is missed, so that the small changes of routing the changed nets leave it
+# above the input's figure.
+if {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) < $::env(HOLD_SLACK_MARGIN) * 1e-12} {
   eco_step "hold" {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   }
@@ -487,7 +567,7 @@ if {![design_is_routed]} {
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 check_placement
-global_connect
+connect_supplies
 
 # CANDIDATE VIEWS
 # Written under a name of their own and renamed only once every figure has
