@@ -37,7 +37,7 @@ COMMON         := flow/config.mk flow/rc.tcl flow/netlist.tcl $(SDC)
 FLOORPLAN_IN   := $(COMMON) flow/floorplan.mk flow/pins.tcl \
 	flow/macros.tcl flow/fences.tcl flow/pdn.tcl
 PLACE_IN       := $(COMMON) flow/place.mk flow/place_post.tcl flow/clone.tcl flow/scan_stitch.tcl flow/spares.tcl \
-	flow/place_repair.tcl flow/clone_report.tcl flow/place_done.tcl
+	flow/place_repair.tcl flow/clone_report.tcl flow/place_done.tcl flow/supplies.tcl
 CTS_IN         := $(COMMON) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/corner_report.tcl
 GRT_IN         := $(COMMON) flow/route.mk flow/post_grt.tcl flow/corner_report.tcl
 ROUTE_IN       := $(COMMON) flow/route.mk

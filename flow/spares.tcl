@@ -97,6 +97,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Spares on the supplies like every other cell.
-global_connect
+# The spares' supply pins are tied with every other late cell's at the end
+# of placement (place_done.tcl).
 utl::info FLW 961 "Placed $groups spare groups, $cells cells."
