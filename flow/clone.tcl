@@ -111,15 +111,84 @@ proc registers_over_limit {synchronizers} {
   return $found
 }
 
+# STATE LOOPS
+# A register bank's own next-state logic (a counter's increment, say) stays
+# on the original flops and never reads a copy. Where a read pointer's
+# next state came only from copies of itself, sign-off's rtl check could not
+# pair the copies with the RTL, and 3,427 registers failed to match.
+proc bank_name {name} {
+  return [regsub {\\?\[[0-9]+\\?\]$} [regsub {\$_.*$} $name {}] {}]
+}
+
+set ::bank_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_flop $inst]} {
+    dict lappend ::bank_flops [bank_name [$inst getName]] $inst
+  }
+}
+set ::bank_cones {}
+
+proc bank_cone {bank} {
+  if {[dict exists $::bank_cones $bank]} {
+    return [dict get $::bank_cones $bank]
+  }
+  set pending {}
+  foreach flop [dict get $::bank_flops $bank] {
+    set net [[$flop findITerm D] getNet]
+    if {$net ne "NULL"} {
+      lappend pending $net
+    }
+  }
+  set cone {}
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[is_flop $inst] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    dict set cone [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  dict set ::bank_cones $bank $cone
+  return $cone
+}
+
 # Split the sinks of flop into groups of at most the limit, one per copy,
-# naming the copies after the register that synthesis made (source).
+# naming the copies after the register that synthesis made (source). Sinks
+# in the bank's own next-state logic join the original's group.
 proc clone_register {flop sinks source} {
   set block [ord::get_db_block]
   set scan_en_net [[$block findBTerm scan_en] getNet]
   set name $source
   set qn [[$flop findITerm QN] getNet]
   set count [expr {([llength $sinks] + $::clone_limit - 1) / $::clone_limit}]
-  set groups [split_sinks $sinks $count]
+  set cone [bank_cone [bank_name $source]]
+  set kept {}
+  set others {}
+  foreach sink $sinks {
+    set term [lindex $sink 0]
+    if {![string match *dbBTerm* $term] && [dict exists $cone [[$term getInst] getName]]} {
+      lappend kept $sink
+    } else {
+      lappend others $sink
+    }
+  }
+  set groups [split_sinks $others $count]
+  lset groups 0 [concat [lindex $groups 0] $kept]
 
   # Free the sinks and remove the old tree
   foreach sink $sinks {
