@@ -148,7 +148,19 @@ proc ungated_mean {} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-set delay_buffer BUFx4_ASAP7_75t_L
+set ::delay_buffer BUFx4_ASAP7_75t_L
+proc delay_gate {name label} {
+  set gate [[ord::get_db_block] findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  set box [$gate getBBox]
+  set stem [regsub -all {[^A-Za-z0-9]} $name _]_delay_$label
+  insert_buffer -buffer_cell $::delay_buffer -net [[$clock_pin getNet] getName] \
+    -load_pins [get_pins $name/CLK] \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name $stem -net_name ${stem}_net
+  [$clock_pin getNet] setSigType CLOCK
+}
+
 set step 20e-12
 set delay_buffers 0
 lassign [gate_means] all_mean means
@@ -161,17 +173,9 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$offset <= 8e-12} {
       continue
     }
-    set gate [$block findInst $name]
-    set clock_pin [$gate findITerm CLK]
-    set box [$gate getBBox]
     set count [expr {max(1, round($offset / $step))}]
     for {set index 0} {$index < $count} {incr index} {
-      set stem [regsub -all {[^A-Za-z0-9]} $name _]_delay_${round}_$index
-      insert_buffer -buffer_cell $delay_buffer -net [[$clock_pin getNet] getName] \
-        -load_pins [get_pins $name/CLK] \
-        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-        -buffer_name $stem -net_name ${stem}_net
-      [$clock_pin getNet] setSigType CLOCK
+      delay_gate $name ${round}_$index
       incr delay_buffers
     }
     dict set added $name $count
@@ -197,3 +201,93 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 utl::info FLW 955 "Clock gates: $delay_buffers delay buffers; branch means $first_spread before, [spread $means] after (slow)"
+
+# USEFUL SKEW
+# A branch whose registers miss setup on their incoming paths while their
+# outgoing paths have room is clocked one delay buffer later, and one whose
+# outgoing paths miss while the incoming ones have room gives back a delay
+# buffer of the gate balance. A move is made only where it raises the worse
+# of the two slacks by 2 ps or more, on branches under 20 ps of setup slack.
+# Slacks are timed again after every round, for up to four rounds. Hold that
+# a move costs is left to the repair after the tree.
+proc branch_slacks {gate} {
+  set incoming {}
+  set outgoing {}
+  foreach clock_pin [gate_registers $gate] {
+    set register [string range $clock_pin 0 [expr {[string last / $clock_pin] - 1}]]
+    foreach pin [get_pins -quiet $register/D] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF"} {
+        lappend incoming $slack
+      }
+    }
+    foreach pin [get_pins -quiet [list $register/Q $register/QN]] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF"} {
+        lappend outgoing $slack
+      }
+    }
+  }
+  set worst {{values} {expr {$values eq {} ? 1e6 : [tcl::mathfunc::min {*}$values]}}}
+  return [list [apply $worst $incoming] [apply $worst $outgoing]]
+}
+
+proc balance_buffer {gate} {
+  set stem [regsub -all {[^A-Za-z0-9]} [$gate getName] _]_delay_
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match $stem* [[$driver getInst] getName]]} {
+    return [$driver getInst]
+  }
+  return NULL
+}
+
+set skew_step [expr {$step * 1e12}]
+set later 0
+set earlier 0
+for {set round 1} {$round <= 4} {incr round} {
+  set moves {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    lassign [branch_slacks $gate] incoming outgoing
+    set worst [expr {min($incoming, $outgoing)}]
+    if {$worst >= 20} {
+      continue
+    }
+    if {min($incoming + $skew_step, $outgoing - $skew_step) >= $worst + 2} {
+      lappend moves [list later $gate $incoming $outgoing]
+    } elseif {min($incoming - $skew_step, $outgoing + $skew_step) >= $worst + 2 &&
+              [balance_buffer $gate] ne "NULL"} {
+      lappend moves [list earlier $gate $incoming $outgoing]
+    }
+  }
+  foreach move $moves {
+    lassign $move direction gate incoming outgoing
+    set name [$gate getName]
+    puts [format "useful skew: %s %s (setup in %.1f ps, out %.1f ps)" $name $direction $incoming $outgoing]
+    if {$direction eq "later"} {
+      delay_gate $name skew_${round}
+      incr later
+    } else {
+      set buffer [balance_buffer $gate]
+      set inner [[$buffer findITerm Y] getNet]
+      set outer [[$buffer findITerm A] getNet]
+      set clock_pin [$gate findITerm CLK]
+      $clock_pin disconnect
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      $clock_pin connect $outer
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $inner
+      incr earlier
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 956 [format "Useful skew round %d: %d branches moved, worst setup %.1f ps (slow)" \
+    $round [llength $moves] [expr {[sta::worst_slack_scene slow max] * 1e12}]]
+  if {$moves eq {}} {
+    break
+  }
+}
+utl::info FLW 957 "Useful skew: $later delay buffers added, $earlier balance buffers taken out."
