@@ -172,7 +172,11 @@ read address (edge 0).
   stage would be empty.
 - Partition index, kernel selects and tile phase travel with the data in their
   own pipeline registers, one copy per pass. The flow clones any register that
-  drives more than 24 sinks after placement.
+  drives more than 24 sinks after placement. A register's own next-state logic
+  (a counter's increment, for one) stays on the original flop, so that no
+  state loop runs only through copies. Sign-off's rtl check could not pair
+  the copies of ``u_queue/read_pointer`` when its next state was read only from
+  them.
 
 Stage balance
 -------------
@@ -334,6 +338,23 @@ on the ungated tree instead.
   made it later still in a trial, through the longer wire and the upper
   buffer's new load. This OpenROAD ignores the tree builder's
   ``-balance_levels`` (CTS-0132), so it is not used.
+- Useful skew follows. A gated branch whose registers miss setup on their
+  incoming paths while their outgoing paths have room gets one more delay
+  buffer, and one in the opposite case gives back a buffer of the balance
+  step. A move is made only where it raises the worse of the two slacks by
+  at least 2 ps, on branches that miss setup, for up to four rounds. A branch
+  with a register on a port path stays in place, since those registers must
+  stay within 5% of the period of the mean arrival. On the second floorplan's tree the row pass into the transpose
+  buffer missed by 21.2 ps after repair, while the transpose entries' own
+  outgoing paths had 3 to 94 ps (run record "Useful skew").
+
+In the sign-off of the routed second floorplan (run record "Second
+floorplan", Detailed route and sign-off) the path from the row pass into the
+transpose buffer lost 45 ps to the clock. The two branches part at the root buffer, so
+the 5% derate applies to about 280 ps of launch and 260 ps of capture
+latency (27 ps), and the launching register sits 19 ps later than the
+capturing one. Balancing alone cannot recover the derate, hence the useful
+skew step.
 
 The SRAM clock pins are taken off the tree before it is built and hung on the
 ungated ``core_clk`` tree after it, each through a buffer of its own at the
@@ -590,6 +611,9 @@ the group's tie cell on net ``spare_R_C_low``, and the outputs are open. The
 gates and the tie are dont_touch, so that repair leaves them alone. The flop
 is left free, because a dont_touch flop stops the tree builder (ODB-0370).
 With its clock tied low the tree never sees it, and it stays off the chains.
+global_connect passes over dont_touch cells, so the end of placement ties
+every open supply pin with those cells released and marked again, and stops
+on any pin left open.
 
 Budgets
 -------

@@ -207,9 +207,11 @@ utl::info FLW 955 "Clock gates: $delay_buffers delay buffers; branch means $firs
 # outgoing paths have room is clocked one delay buffer later, and one whose
 # outgoing paths miss while the incoming ones have room gives back a delay
 # buffer of the gate balance. A move is made only where it raises the worse
-# of the two slacks by 2 ps or more, on branches under 20 ps of setup slack.
-# Slacks are timed again after every round, for up to four rounds. Hold that
-# a move costs is left to the repair after the tree.
+# of the two slacks by 2 ps or more, on branches that miss setup. Slacks are
+# timed again after every round, for up to four rounds. Hold that a move
+# costs is left to the repair after the tree. Branches with a register on a
+# port path keep their place, because sign-off holds those registers within
+# 5% of the period of the mean arrival that the port budgets count from.
 proc branch_slacks {gate} {
   set incoming {}
   set outgoing {}
@@ -241,18 +243,42 @@ proc balance_buffer {gate} {
   return NULL
 }
 
+set port_registers {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} {
+    foreach cell [get_cells -quiet -of_objects [all_fanout -from $port -endpoints_only -flat]] {
+      dict set port_registers [string map {\\ {}} [get_full_name $cell]] 1
+    }
+  }
+}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    foreach cell [get_cells -quiet -of_objects [all_fanin -to $port -startpoints_only -flat]] {
+      dict set port_registers [string map {\\ {}} [get_full_name $cell]] 1
+    }
+  }
+}
+proc on_port_path {gate port_registers} {
+  foreach clock_pin [gate_registers $gate] {
+    if {[dict exists $port_registers [string range $clock_pin 0 [expr {[string last / $clock_pin] - 1}]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set skew_step [expr {$step * 1e12}]
 set later 0
 set earlier 0
 for {set round 1} {$round <= 4} {incr round} {
   set moves {}
   foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
+    if {![string match ICG* [[$gate getMaster] getName]] || [on_port_path $gate $port_registers]} {
       continue
     }
     lassign [branch_slacks $gate] incoming outgoing
     set worst [expr {min($incoming, $outgoing)}]
-    if {$worst >= 20} {
+    if {$worst >= 0} {
       continue
     }
     if {min($incoming + $skew_step, $outgoing - $skew_step) >= $worst + 2} {
@@ -290,4 +316,4 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
-utl::info FLW 957 "Useful skew: $later delay buffers added, $earlier balance buffers taken out."
+utl::info FLW 957 "Useful skew: $later delay buffers added, $earlier balance buffers taken out; [dict size $port_registers] port path registers left in place."

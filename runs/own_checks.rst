@@ -1,5 +1,5 @@
 Own checks on bad inputs
-=================
+========================
 Each of the project's own checks was run once on an input made bad on
 purpose, in a scratch folder under build/, to show that it fails. None of
 these inputs is committed. The checks of the hand-off views and the stage
@@ -70,7 +70,6 @@ checkout.
    * - flow/views_clones.tcl
      - a clone list with one copy that the database does not hold
      - ``FAIL clone ... is gone from 6_final.odb``, exit 1
-=======
    * - tests/formal/load_mutant.sby (``make prove-load-mutant``)
      - the same check on the sibling mutant that takes bank 1 for the no-beat path, which is committed as the proof's second task (``LOAD_MUTANT_TASK=visible``)
      - the mutant's assertion fails in cycle 6 of the bounded run, exit 2. The proof itself passes by k-induction at depth 4 in 42 s
@@ -89,6 +88,9 @@ checkout.
    * - flow/eco.tcl, its check that no judged figure ends worse
      - a scratch copy of the second pass's 6_final, with the hold margin forced to 0 (``HOLD_SLACK_MARGIN=0`` on the ECO recipe's command line), below the 11.4 ps of FF hold that the input has
      - ``[ERROR FLW-0980] the repairs made the design worse, stopped before routing: hold WNS at FF (ps) 11.4 -> 7.0``, make exits with an error and no 7_eco view is written (runs/eco_rework.rst)
+   * - flow/supplies.tcl, connect_supplies (FLW-0963, at the end of placement and in the ECO)
+     - the placed database 3_place of the second floorplan's build (commit 93a1217), which has 1,604 open supply pins, read in a scratch session with its global connection rules cleared (``clear_global_connect``)
+     - ``[ERROR FLW-0963] 1604 supply pins on no net after global_connect: spare_0_1_inv_1/VDD ...``, exit with an error. With the rules kept, the same database passes (``FLW-0964 Supplies connected, 560 dont_touch cells released for it``)
 
 The tree database of that run, read unchanged as a good input, reaches 64.1
 to 64.8 ps of slew at the four SRAM clock pins at SS, while no register or
