@@ -230,3 +230,40 @@ will show each fix.
      - low
      - 56 groups of 11 LVT spare cells (616 in all) on a 10 x 8 grid over the core, inputs tied low, gates and ties dont_touch.
      - the placement stage's count (FLW-961); sign-off placement and lvs on the second floorplan
+
+Found in the second floorplan
+-----------------------------
+
+These faults were found on the second floorplan's routed database and in its
+sign-off run (commit 26449d9). The last column names the run that shows each
+fix, and says where that run has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The 1,120 supply pins of the 560 dont_touch spare gates and ties are on no net, so sign-off's grid check fails and the IR drop cannot be computed. global_connect passes over dont_touch cells. The placed database had 1,604 open supply pins (the spares and the repair buffers added after the spares), and the stage's check_power_grid passed, because a pin on no net belongs to neither supply.
+     - high
+     - At the end of placement, and after the ECO's fill, the dont_touch cells with an open supply pin are released, global_connect runs and they are marked again. Any supply pin left open stops the stage (FLW-963).
+     - FLW-964 in the placement stage's log; own check on bad input (run record "Own checks on bad inputs"); sign-off grid and ir on the next routed database
+   * - G2
+     - Sign-off's rtl check finds 3,428 of 5,511 registers different from the RTL, while equiv and the 24 gate-level runs pass. Cloning split the sinks of ``u_queue/read_pointer`` so that the counter's next state was read only from copies of itself, and the check then paired none of the 717 copies.
+     - medium
+     - Sinks in the next-state logic of a register's own bank stay on the original flop when it is cloned.
+     - rtl check on edited copies of the placed database (run record "Sign-off rtl check on the second floorplan"); rtl check on the placed database built with the fix
+   * - G3
+     - Setup at SS misses by 24.4 ps on 82 endpoints, worst from the row pass into a transpose entry. The clock takes 45 ps of the path, 27 ps of it as the 5% derate on latency that the two branches do not share, which balancing cannot recover. The transpose entries have 3 to 94 ps on their outgoing paths.
+     - high
+     - Useful skew after the gate balance moves each failing gated branch by a delay buffer where that raises the worse of its incoming and outgoing slack, branches on port paths aside. The ECO then repairs on the routed parasitics to a 5 ps margin.
+     - tree and global route figures (run record "Useful skew"); sign-off setup on the next routed database
+   * - G4
+     - Clock-pin slew at TT is 63.2 ps against 60 ps at ``u_pass/pass_out_valid``. Its clock net is a leaf net, so the step that moves registers off upper tree levels found nothing, but the flop lies 81 um from the leaf buffer.
+     - low
+     - The ECO drives every register or gate clock pin more than 60 um from its tree cell through a buffer of its own half-way (the next pin is at 57.6 um).
+     - sign-off clocks on the ECO's database
