@@ -65,9 +65,19 @@ original flop when it is cloned (flow/clone.tcl), so that no state loop
 runs through copies alone. This is the rule of the last passing probe
 above.
 
-Not yet run
------------
+Check with the fix
+------------------
 
-The fixed cloning step has been run through placement and the rtl check of
-that placed database only as described in the run record "Useful skew"; no
-routed database with it exists yet.
+Placement was run again with the fixed cloning step (and the supply tie of
+the same commits) from the second floorplan's floorplan database, in a
+build folder of its own on four threads. It cloned 161 registers into 883
+copies, and the rtl check on that placed database passes:
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed, 232 s
+           fail pending/*: nothing fails under the pending row rtu:rtl: remove the row
+           note: not a full proof: 48 of 18553 compare points rest on 20000 random cycles
+
+The only failure left is the pending row, which no longer matches. No
+routed database with the fix exists yet.
