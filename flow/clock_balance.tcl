@@ -244,20 +244,25 @@ proc balance_buffer {gate} {
 }
 
 set port_registers {}
+set inputs {}
 foreach port [all_inputs -no_clocks] {
   if {![string match scan_* [get_full_name $port]]} {
-    foreach cell [get_cells -quiet -of_objects [all_fanout -from $port -endpoints_only -flat]] {
-      dict set port_registers [string map {\\ {}} [get_full_name $cell]] 1
-    }
+    lappend inputs $port
   }
 }
+set outputs {}
 foreach port [all_outputs] {
   if {![string match scan_* [get_full_name $port]]} {
-    foreach cell [get_cells -quiet -of_objects [all_fanin -to $port -startpoints_only -flat]] {
-      dict set port_registers [string map {\\ {}} [get_full_name $cell]] 1
-    }
+    lappend outputs $port
   }
 }
+foreach end [find_timing_paths -from $inputs -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set port_registers [string map {\\ {}} [get_full_name [[get_property $end endpoint] instance]]] 1
+}
+foreach end [find_timing_paths -to $outputs -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set port_registers [string map {\\ {}} [get_full_name [[get_property $end startpoint] instance]]] 1
+}
+
 proc on_port_path {gate port_registers} {
   foreach clock_pin [gate_registers $gate] {
     if {[dict exists $port_registers [string range $clock_pin 0 [expr {[string last / $clock_pin] - 1}]]]} {
