@@ -11,6 +11,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 set results $::env(RESULTS_DIR)
 set ::flow_dir [file dirname [file normalize [info script]]]
 source $::flow_dir/supplies.tcl
+source $::flow_dir/hold_mend.tcl
 read_db $results/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
@@ -408,6 +409,11 @@ if {min([sta::worst_slack_scene slow max], [sta::worst_slack_scene fast max]) < 
 if {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) < $::env(HOLD_SLACK_MARGIN) * 1e-12} {
   eco_step "hold" {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }
+}
+if {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) < 0} {
+  eco_step "hold mends" {
+    mend_hold {}
   }
 }
 

@@ -141,6 +141,8 @@ corner_report "tree before repair"
 # stage on.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
+source [file join [file dirname [info script]] hold_mend.tcl]
+mend_hold {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 corner_report "tree after repair"
