@@ -103,11 +103,56 @@ because the paths behind it are the ones that the repair then fixes. The
 latency spread at the registers widens, as it must, from the delayed
 entries.
 
+Second trial, the committed step
+--------------------------------
+
+The second trial ran placement again from the second floorplan's floorplan
+database with the fixed cloning step and supply tie (commit 66b9b57), and
+the tree and global route with the step as committed at 65eae2e, which
+leaves port-path branches in place (1,323 cells on port paths):
+
+.. code-block:: text
+
+   [INFO FLW-0956] Useful skew round 1: 53 branches moved, worst setup -85.4 ps (slow)
+   [INFO FLW-0957] Useful skew: 64 delay buffers added, 0 balance buffers taken out; 1323 port path registers left in place.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   tree after repair slow: setup WNS -3.4 ps TNS -21 ps, hold WNS -15.4 ps TNS -15 ps
+   tree after repair fast: setup WNS 175.3 ps TNS 0 ps, hold WNS -21.2 ps TNS -31 ps
+   global route slow: setup WNS -29.9 ps TNS -558 ps, hold WNS 11.9 ps TNS 0 ps
+   global route fast: setup WNS 186.9 ps TNS 0 ps, hold WNS 5.3 ps TNS 0 ps
+
+Setup after global route is 12.2 ps better than without the step, with no
+overflow, 419 hold cells and 14,178 um2 of cells (59%).
+
+The tree's hold repair left three endpoints under zero, worst a scan hop
+from ``u_row/row_phase$_DFF_P__clone6`` (QN straight into the next flop's
+SI) to ``u_transpose/places[6].entries[5].value[15]`` at -21.2 ps at FF, with
+801 ps of setup slack on that pin. The repair did not buffer it in over a
+thousand iterations, most likely because the driver's own setup slack bars a
+buffer there. The other two were D pins of delayed transpose entries at
+-9.7 and -2.1 ps. flow/hold_mend.tcl now puts a cell ahead of each such pin
+where the pin's setup slack allows. On a scratch copy of this trial's tree
+database it took five cells:
+
+.. code-block:: text
+
+   before: hold slow -15.4 ps, fast -21.2 ps, setup slow -3.37 ps
+   [INFO FLW-0966] Hold mend round 1: 4 delay cells, hold WNS 13.7 ps slow, -1.6 ps fast
+   [INFO FLW-0966] Hold mend round 2: 1 delay cells, hold WNS 13.7 ps slow, 0.5 ps fast
+   after: hold slow 13.7 ps, fast 0.5 ps, setup slow -3.33 ps
+
+Mending every endpoint under the 10 ps repair margin instead took 382 cells,
+cost 4.3 ps of setup and still left the -2.1 ps pin, whose setup slack was
+too small, so only misses are mended.
+
 Open
 ----
 
-- The trial moved port-path branches (``u_load/g_bank[1]``, ``[3]``), which
-  the committed step no longer does. The committed step's own run is below
-  once it has ended.
+- The tree stage with the hold mends has not yet run through global route
+  at the time of writing.
 - No routed database with the step exists. On the second floorplan the
-  routed setup was 17.7 ps better than at global route (-42.1 to -24.4 ps).
+  routed setup was 17.7 ps better than at global route (-42.1 to -24.4 ps),
+  which would put the committed flow near -12 ps before the ECO. That is an
+  estimate, not a run.
+- The global route stage's own hold repair has the same limit as the tree's
+  and has no mend step. The ECO runs the mends after its hold repair.
