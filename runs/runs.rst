@@ -144,6 +144,33 @@ hold is the worse of SS and FF.
      - 0
      - 0 router violations; DRC and LVS pass
      - not read
+   * - ECO of that database (runs/eco_second_floorplan.rst), the design of record
+     - ECO of f4273dc on 93a1217's 6_final
+     - 7_eco, signed off in part: SIGNOFF OPEN, open rtl and slack
+     - -21.8
+     - -286
+     - +10.0 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass; IR drop 1.25% and 1.26%
+     - 14144 um2 with the SRAMs, 59.6%
+   * - useful skew, first trial (runs/useful_skew.rst)
+     - 2c25e53 from 93a1217's placement, four threads
+     - global route
+     - -28.0
+     - -591
+     - +9.0 ps at FF
+     - 0
+     - not routed
+     - 14191 um2, 60%
+   * - useful skew as committed, with the cloning and supply fixes (runs/useful_skew.rst)
+     - placement of 66b9b57, tree and global route of 65eae2e, four threads
+     - global route
+     - -29.9
+     - -558
+     - +5.3 ps at FF
+     - 0
+     - not routed
+     - 14178 um2, 59%
 
 Records:
 
@@ -168,6 +195,13 @@ Records:
 - second_floorplan.rst: the second floorplan (grid, SRAM channel, port
   buffers, spare cells, clock tree balance, repair margins) through global
   route, its detailed route that did not end, and the row pass re-cut trial.
+- eco_second_floorplan.rst: the ECO on the second floorplan's 6_final, its
+  incremental route and its sign-off; layout_eco.png is its routed layout.
+- rtl_check.rst: why the sign-off rtl check failed on the second floorplan,
+  and the cloning fix.
+- useful_skew.rst: the clock derate on the row pass into the transpose
+  buffer, the useful skew step and its trials to global route, and the hold
+  mends.
 
 Report excerpts from the design of record (commit cdb457a, built by .ci/run
 from a clean checkout in 16 minutes) are in stage_table.txt, clones.txt and
