@@ -11,11 +11,11 @@ gives what a top level needs in order to place, connect, time, power and test
 the block.
 
 The block is not signed off. The open items are listed at the end. Every
-figure below names the run that made it. The release views and figures will
-come from the release run, ``make signoff`` on the second floorplan (the
-rebuilt power grid, SRAM channel, clock tree steps and spare cells), which has
-not run yet. Until then the figures are those of the runs below, and each one
-is to be renewed from the release run.
+figure below names the run that made it. The design of record is 7_eco, the
+ECO of the second floorplan (rebuilt power grid, SRAM channel, clock tree
+steps and spare cells), and its views and figures are given here. The release
+run, ``make signoff`` from a clean checkout with the committed flow, has not
+been run, and every figure is to be renewed from it.
 
 .. list-table::
    :header-rows: 1
@@ -23,26 +23,20 @@ is to be renewed from the release run.
    * - Run
      - Run record
      - Database
-   * - first full pass
-     - First full pass to GDS
-     - 6_final of commit 810885f (RTL 12f72e2), first floorplan
-   * - second build
-     - Second build from an empty folder, ECO and make signoff
-     - 6_final rebuilt at commit 5a22cf7 with equal figures, judged by ``make signoff FINAL=6_final`` at commit 869dca8
-   * - clock tree run
-     - Clock tree and routing, section SRAM clocks
-     - clock tree database of commit 42b96d5, before the first full pass
+   * - ECO of the second floorplan
+     - ECO on the second floorplan
+     - 7_eco, the ECO stage of commit f4273dc on the 6_final of commit 93a1217 (RTL 12f72e2); judged by ``signoff run`` at commit 3f7726f; views, stage table and ``make clock-tree`` with ``VIEWS_ONLY=1`` at commit ea1e9f7
 
 Views
 -----
 
 ``make views`` writes every view into build/views/ from the final database
-(7_eco, or 6_final with ``FINAL=6_final``). The views at hand were written by
-the second build from 6_final, because the ECO database of that build was
-worse (Design review, section Found in the first full pass, F3). In that build
-the constraint views were still copies of the committed files, which take
-their reference pins from a script of the sign-off tool. The stand-alone
-constraint views below come with the release run.
+(7_eco, or 6_final with ``FINAL=6_final``). The views at hand were written
+from 7_eco with ``VIEWS_ONLY=1``. Their stand-alone constraints, read back in
+a fresh session, time exactly as the committed ones at SS (func: setup WNS
+-21.8 ps, TNS -285.9 ps, 44 endpoints failing, hold WNS 21.5 ps; shift: no
+failing endpoint, hold WNS 38.4 ps), and the abstract passes
+scripts/check_lef.py.
 
 .. list-table::
    :header-rows: 1
@@ -245,54 +239,63 @@ as the budgets count it. The spread is the latest register less the earliest.
    * - ``core_clk``
      - SS
      - 5538
-     - 351.2
-     - 330.8
-     - 384.9
-     - 54.1
-     - second build, ``make clock-tree``
+     - 367.0
+     - 339.0
+     - 408.5
+     - 69.5
+     - 7_eco, ``make clock-tree``
+   * - ``core_clk``
+     - TT
+     - 5538
+     - 275.9
+     - 253.2
+     - 307.5
+     - 54.3
+     - 7_eco, ``make clock-tree``
    * - ``core_clk``
      - FF
      - 5538
-     - 217.5
-     - 201.7
-     - 247.9
-     - 46.3
-     - second build, ``make clock-tree``
+     - 224.3
+     - 205.0
+     - 250.5
+     - 45.5
+     - 7_eco, ``make clock-tree``
    * - ``apb_clk``
      - SS
      - 63
-     - 189.7
-     - 179.6
-     - 196.7
-     - 17.1
-     - second build, ``make clock-tree``
+     - 191.3
+     - 183.4
+     - 196.8
+     - 13.4
+     - 7_eco, ``make clock-tree``
    * - ``apb_clk``
      - FF
      - 63
      - 111.2
-     - 105.4
-     - 116.3
-     - 10.9
-     - first full pass, ECO timing before repair
+     - 107.5
+     - 115.2
+     - 7.7
+     - 7_eco, ``make clock-tree``
 
-The 1,253 ``core_clk`` registers on port paths lie from -19.2 to +31.5 ps
-around the mean at SS and from -15.8 to +21.9 ps at FF (second build), against
-a bar of 44.4 ps. The worst of them is ``u_pass/pass_out_valid``. The tree of
-the second floorplan is built with new steps (Shortite-RTU specification,
-section Clock tree), so all of these figures are to be renewed from the
-release run.
+The 1,261 ``core_clk`` registers on port paths lie from -12.2 to +41.5 ps
+around the mean at SS, -9.6 to +31.6 ps at TT and -8.0 to +26.2 ps at FF,
+against a bar of 44.4 ps. The worst of them is ``u_pass/pass_out_valid``,
+whose clock pin the ECO drives through a buffer of its own, since it lay
+81 um from its leaf buffer. The 54 ``apb_clk`` port registers lie within
+7.8 ps of their mean. Clock-pin slew at TT is at most 48.2 ps at registers
+and 64.8 ps at an SRAM clock pin, which the 60 ps limit does not cover.
 
 The SRAM clock pins are hung on the ungated ``core_clk`` tree ahead of the
-registers' mean, which the macros' 50 ps of hold needs. The flow accepts 60 to
-110 ps at FF. The latest record of the offsets is the clock tree run: the four
-SRAMs were 86.3 to 109.3 ps ahead at FF and 127.1 to 167.7 ps ahead at SS. The
-first full pass and the second build did not record them, so these too are
-to be renewed from the release run.
+registers' mean, which the macros' 50 ps of hold needs. The flow aims at 60
+to 110 ps at FF on the tree stage's estimates. On 7_eco the four SRAMs are
+77.3 to 114.6 ps ahead at FF, 91.5 to 137.8 ps at TT and 116.9 to 180.6 ps
+at SS (``u_sram_s0_b0`` the earliest), so one lies 4.6 ps beyond the flow's
+window at FF. Setup on its address and write data paths is met.
 
 Slack
 ~~~~~
 
-Sign-off timing of the second build, with extracted parasitics and 5% OCV:
+Sign-off timing of 7_eco, with extracted parasitics and 5% OCV:
 
 .. list-table::
    :header-rows: 1
@@ -303,20 +306,20 @@ Sign-off timing of the second build, with extracted parasitics and 5% OCV:
      - Hold (ps)
    * - func
      - SS
-     - -38.3 (open)
-     - +21.1
+     - -21.8 (open)
+     - +21.5
    * - func
      - TT
-     - +111.1
-     - +20.6
+     - +119.7
+     - +15.5
    * - func
      - FF
-     - +173.3
-     - +11.4
+     - +182.2
+     - +10.0
    * - shift
      - SS, TT, FF
-     - at least +4,787.9
-     - +21.1, +20.6, +11.4
+     - at least +4,789.7
+     - +21.5, +15.5, +10.0
 
 Hold is repaired to 10 ps above the uncertainty on the second floorplan (15 ps
 before), because a block's hold reads 4 to 6 ps worse in flat timing at the
@@ -375,8 +378,9 @@ shift.
 Scan
 ----
 
-The block has 12 scan chains of 466 to 467 flops (second build, shifted
-through on the routed netlist). Every flop except the four reset synchronizer
+The block has 12 scan chains of 466 to 467 flops (second floorplan's
+stitching report; the shift through the routed netlist was last run on the
+second build of the first floorplan). Every flop except the four reset synchronizer
 flops and the spare flops is on a chain.
 
 - Chain 0 starts at ``scan_in[0]`` with the ``apb_clk`` flops, then passes a
@@ -430,8 +434,8 @@ bump positions:
   wholly under it
 
 The power on the testbench's workload (4,947 ns at 889 ps) at the typical
-corner, from the second build's sign-off run, is an estimate because the SRAM
-part rests on the fakeram Liberty:
+corner, from the sign-off run of 7_eco, is an estimate because the SRAM part
+rests on the fakeram Liberty:
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +443,7 @@ part rests on the fakeram Liberty:
    * - Part
      - Power (mW)
    * - total
-     - 51.7
+     - 51.8
    * - internal
      - 34.3
    * - switching
@@ -447,19 +451,16 @@ part rests on the fakeram Liberty:
    * - leakage
      - 0.7
    * - clock network
-     - 8.5
+     - 8.4
    * - four SRAMs
      - 12.8
 
 That is 74 mA on each rail at 0.7 V. The specification's limit on static IR
 drop is 2% per rail for the chip, and the drops of the levels add, so the top
 shares the 2% out. The block's share is its own drop, from the bumps to its
-cells. On the first floorplan the block alone took 2.99% (20.9 mV) on VDD and
-3.60% (25.2 mV) on VSS (first full pass, equal in the second build), more than
-the whole limit. The second floorplan's grid is estimated at about 1.3% on VDD
-and 1.6% on VSS (Shortite-RTU specification, section Power), which would
-leave the top about 0.7 and 0.4 points. That estimate is not a measurement,
-and the block's share is to be taken from the release run.
+cells. On 7_eco the block takes 1.25% (8.76 mV) on VDD and 1.26% (8.81 mV)
+on VSS with these sources, which leaves the top about 0.7 points of each
+rail. The first floorplan's grid took 2.99% and 3.60%.
 
 Spare cells
 -----------
@@ -490,33 +491,21 @@ no layout. Every figure that depends on it is an estimate.
 Open items
 ----------
 
-These misses of the second build's sign-off stand in signoff/pending. Each
-has a fix on the second floorplan (Design review, section Found in the first
-full pass), and none has been measured on it yet.
+These misses of 7_eco's sign-off stand in signoff/pending.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (second build)
-     - Fix
+     - Figure (7_eco)
+     - Fix in the committed flow, not yet routed
    * - setup at SS
-     - -38.3 ps on 85 of 18,025 endpoints, row pass into the transpose buffer
-     - F1, gated branches held to the registers' mean
-   * - data-pin slew, port buffers
-     - 29 pins over 320 ps at SS (worst 347.1 ps), 47 at FF (worst 332.6 ps); ``scan_en``, ``scan_out[1]``, ``scan_out[4]``, ``scan_out[5]`` unbuffered
-     - F6, 20% repair margin, scan port buffers at stitching
-   * - static IR drop
-     - 2.99% VDD, 3.60% VSS against 2% (estimate)
-     - F4, rebuilt M7, M8 and M9
-   * - routing
-     - two M4 spacing violations at SRAM read data pins
-     - F5, channel between the SRAMs of a stack
-   * - clock-pin slew at TT
-     - 62.8 ps against 60 ps at ``u_pass/pass_out_valid``
-     - F7, every register on a leaf
-   * - stage table
-     - stages 1, 3 and 4 at 798, 851 and 777 ps against the 775 ps planning figure
-     - F2, fails only under the 533 ps floor
+     - -21.8 ps on 44 of 18,025 endpoints, row pass into the transpose buffer
+     - useful skew on the gated branches and hold mends after the tree (Design review, G3)
+   * - rtl check
+     - 3,428 of 5,511 registers differ, from clones that read only copies of their own register
+     - a register's own next-state logic stays on the original when it is cloned (G2)
 
-The ECO stage's database is not used (F3), so the views come from 6_final.
+Beyond these, ``u_pass/pass_out_valid`` lies 41.5 ps after the mean at SS
+against the 44.4 ps bar, and one SRAM is clocked 114.6 ps ahead at FF, 4.6 ps
+beyond the flow's window.

@@ -347,6 +347,15 @@ on the ungated tree instead.
   stay within 5% of the period of the mean arrival. On the second floorplan's tree the row pass into the transpose
   buffer missed by 21.2 ps after repair, while the transpose entries' own
   outgoing paths had 3 to 94 ps (run record "Useful skew").
+- After the tree's timing repair, an endpoint still under zero hold, with
+  setup slack of at least 2.5 times the miss plus 5 ps, gets a BUFx2 or an
+  HB1 delay cell ahead of its pin. The repair leaves such misses where the
+  driver's own setup slack bars a buffer, as on a scan hop from a
+  setup-critical flop into a branch that useful skew made later.
+- The ECO drives every register or gate clock pin that lies more than 60 um
+  from its tree cell through a buffer of its own half-way. On the second
+  floorplan ``u_pass/pass_out_valid`` lay 81 um from its leaf buffer, on a
+  leaf net, with 63.2 ps of clock-pin slew at TT.
 
 In the sign-off of the routed second floorplan (run record "Second
 floorplan", Detailed route and sign-off) the path from the row pass into the
@@ -380,6 +389,11 @@ Repair margins
   every scan hop (3,808 hold cells on its routed database, most of them between
   one flop's QN and the next one's SI). The ECO stage repairs whatever hold the
   routed database's extraction still misses.
+- The ECO repairs setup to a margin of 5 ps and hold wherever it is under
+  the 10 ps margin, since routing the changed nets moves their slack. On the
+  second floorplan its setup repair reached -13.0 ps on its estimates and
+  -21.8 ps once the changed nets were routed (run record "ECO on the second
+  floorplan").
 - Slew and capacitance are repaired with a margin of 20% from placement on.
   Sign-off's extraction read slews up to 9% above the flow's estimate on the
   first floorplan (347 ps against the 320 ps limit at the inputs of the

@@ -203,6 +203,9 @@ Records:
   buffer, the useful skew step and its trials to global route, and the hold
   mends.
 
-Report excerpts from the design of record (commit cdb457a, built by .ci/run
+stage_table_eco.txt is the stage table of 7_eco as ``make views
+VIEWS_ONLY=1`` wrote it at commit ea1e9f7 (scripts/stage_table.tcl).
+
+Report excerpts from the placed design of commit cdb457a (built by .ci/run
 from a clean checkout in 16 minutes) are in stage_table.txt, clones.txt and
 fanout.txt, and layout_placed.png is its placed layout.
