@@ -251,7 +251,7 @@ fix, and says where that run has not been made.
      - The 1,120 supply pins of the 560 dont_touch spare gates and ties are on no net, so sign-off's grid check fails and the IR drop cannot be computed. global_connect passes over dont_touch cells. The placed database had 1,604 open supply pins (the spares and the repair buffers added after the spares), and the stage's check_power_grid passed, because a pin on no net belongs to neither supply.
      - high
      - At the end of placement, and after the ECO's fill, the dont_touch cells with an open supply pin are released, global_connect runs and they are marked again. Any supply pin left open stops the stage (FLW-963).
-     - FLW-964 in the placement stage's log; own check on bad input (run record "Own checks on bad inputs"); sign-off grid and ir on the next routed database
+     - sign-off grid and ir on 7_eco, where the ECO tied the pins (pass, 1.25% and 1.26% drop); FLW-964 in the placement stage's log of the useful skew trials; own check on bad input (run record "Own checks on bad inputs")
    * - G2
      - Sign-off's rtl check finds 3,428 of 5,511 registers different from the RTL, while equiv and the 24 gate-level runs pass. Cloning split the sinks of ``u_queue/read_pointer`` so that the counter's next state was read only from copies of itself, and the check then paired none of the 717 copies.
      - medium
@@ -261,9 +261,9 @@ fix, and says where that run has not been made.
      - Setup at SS misses by 24.4 ps on 82 endpoints, worst from the row pass into a transpose entry. The clock takes 45 ps of the path, 27 ps of it as the 5% derate on latency that the two branches do not share, which balancing cannot recover. The transpose entries have 3 to 94 ps on their outgoing paths.
      - high
      - Useful skew after the gate balance moves each failing gated branch by a delay buffer where that raises the worse of its incoming and outgoing slack, branches on port paths aside. The ECO then repairs on the routed parasitics to a 5 ps margin.
-     - tree and global route figures (run record "Useful skew"); sign-off setup on the next routed database
+     - tree and global route figures (run record "Useful skew"); the ECO alone gave -21.8 ps on 7_eco; sign-off setup with the skew step awaits a routed database
    * - G4
      - Clock-pin slew at TT is 63.2 ps against 60 ps at ``u_pass/pass_out_valid``. Its clock net is a leaf net, so the step that moves registers off upper tree levels found nothing, but the flop lies 81 um from the leaf buffer.
      - low
      - The ECO drives every register or gate clock pin more than 60 um from its tree cell through a buffer of its own half-way (the next pin is at 57.6 um).
-     - sign-off clocks on the ECO's database
+     - sign-off clocks on 7_eco (pass, 48.2 ps at TT); ``make clock-tree`` on 7_eco puts the pin 41.5 ps after the mean at SS against the 44.4 ps port-path bar
