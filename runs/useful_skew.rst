@@ -145,14 +145,66 @@ Mending every endpoint under the 10 ps repair margin instead took 382 cells,
 cost 4.3 ps of setup and still left the -2.1 ps pin, whose setup slack was
 too small, so only misses are mended.
 
+Third trial, with the hold mends
+--------------------------------
+
+The tree and global route stages ran again at commit 3f7726f, with the hold
+mends after the tree's repair, from the second trial's placed database:
+
+.. code-block:: text
+
+   [INFO FLW-0966] Hold mend round 1: 2 delay cells, hold WNS 13.7 ps slow, -1.5 ps fast
+   [INFO FLW-0966] Hold mend round 2: 2 delay cells, hold WNS 13.7 ps slow, 0.7 ps fast
+   tree after repair slow: setup WNS -3.4 ps TNS -21 ps, hold WNS 13.7 ps TNS 0 ps
+   tree after repair fast: setup WNS 175.3 ps TNS 0 ps, hold WNS 1.1 ps TNS 0 ps
+   [INFO RSZ-0032] Inserted 587 hold buffers.
+   global route slow: setup WNS -33.3 ps TNS -728 ps, hold WNS 11.8 ps TNS 0 ps
+   global route fast: setup WNS 186.5 ps TNS 0 ps, hold WNS 2.6 ps TNS 0 ps
+
+The tree stage now ends with hold met at both corners. After global route
+setup is 3.4 ps worse than in the second trial, from the same tree figures,
+and the global route stage's repair added 587 hold cells against 419. No
+overflow, 14,189 um2 of cells (60%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 93a1217
+     - second trial
+     - third trial
+   * - setup WNS at SS after the tree's repair (ps)
+     - -21.2
+     - -3.4
+     - -3.4
+   * - hold WNS at FF after the tree's repair (ps)
+     - 9.7
+     - -21.2
+     - 1.1
+   * - setup WNS at SS after global route (ps)
+     - -42.1
+     - -29.9
+     - -33.3
+   * - setup TNS at SS after global route (ps)
+     - -1924
+     - -558
+     - -728
+   * - hold WNS at FF after global route (ps)
+     - 9.8
+     - 5.3
+     - 2.6
+   * - hold cells added at global route
+     - 174
+     - 419
+     - 587
+
 Open
 ----
 
-- The tree stage with the hold mends has not yet run through global route
-  at the time of writing.
 - No routed database with the step exists. On the second floorplan the
   routed setup was 17.7 ps better than at global route (-42.1 to -24.4 ps),
-  which would put the committed flow near -12 ps before the ECO. That is an
+  which would put the committed flow near -15 ps before the ECO. That is an
   estimate, not a run.
-- The global route stage's own hold repair has the same limit as the tree's
-  and has no mend step. The ECO runs the mends after its hold repair.
+- The global route stage's own hold repair has no mend step. Its hold at FF
+  is 2.6 ps, under the 10 ps margin, and the ECO repairs and mends hold on
+  the routed database.
