@@ -171,6 +171,15 @@ hold is the worse of SS and FF.
      - 0
      - not routed
      - 14178 um2, 59%
+   * - useful skew with the hold mends (runs/useful_skew.rst)
+     - placement of 66b9b57, tree and global route of 3f7726f, four threads
+     - global route
+     - -33.3
+     - -728
+     - +2.6 ps at FF
+     - 0
+     - not routed
+     - 14189 um2, 60%
 
 Records:
 
