@@ -161,6 +161,10 @@ mends after the tree's repair, from the second trial's placed database:
    global route slow: setup WNS -33.3 ps TNS -728 ps, hold WNS 11.8 ps TNS 0 ps
    global route fast: setup WNS 186.5 ps TNS 0 ps, hold WNS 2.6 ps TNS 0 ps
 
+The same placement, tree and global route stages, run from the floorplan
+at commit c4900b0's flow with the stages' own thread counts (8 for
+placement, 10 after), gave exactly these figures.
+
 The tree stage now ends with hold met at both corners. After global route
 setup is 3.4 ps worse than in the second trial, from the same tree figures,
 and the global route stage's repair added 587 hold cells against 419. No
