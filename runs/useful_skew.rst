@@ -206,7 +206,7 @@ Open
 ----
 
 - A detailed route of the committed flow's global route was started in the
-  main build folder and stopped by hand after its first pass, for lack of
+  main build folder and stopped by hand during its second pass, for lack of
   session time. That pass ended with 18,985 violations in 16 min 16 s on ten
   threads, against 18,727 in 17 min 45 s on the second floorplan, so the
   step leaves routability about where it was.
