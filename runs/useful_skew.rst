@@ -206,10 +206,11 @@ Open
 ----
 
 - A detailed route of the committed flow's global route was started in the
-  main build folder and stopped by hand during its second pass, for lack of
-  session time. That pass ended with 18,985 violations in 16 min 16 s on ten
-  threads, against 18,727 in 17 min 45 s on the second floorplan, so the
-  step leaves routability about where it was.
+  main build folder and stopped by hand in its fourth pass, for lack of
+  session time. Its first three passes ended with 18,985, 3,424 and 2,518
+  violations; the first took 16 min 16 s on ten threads, against 18,727
+  violations in 17 min 45 s on the second floorplan, so the step leaves
+  routability about where it was.
 - No routed database with the step exists. On the second floorplan the
   routed setup was 17.7 ps better than at global route (-42.1 to -24.4 ps),
   which would put the committed flow near -15 ps before the ECO. That is an
