@@ -93,9 +93,15 @@ floorplan: synth
 place: floorplan
 	$(call stage,place,$(PLACE_IN),$(FLOORPLAN_OUT),$(PLACE_OUT),do-place)
 
-# The stages after placement run on ten threads whatever the machine, and
-# the count enters their keys. Placement keeps the count that CI uses.
-cts grt route finish eco: private CORES := 10
+# The stages after placement run on a fixed thread count whatever the
+# machine, and the count enters their keys, so that a run repeats exactly.
+# The tree and global route take ten. Detailed routing, the finish and the
+# ECO (whose incremental route walks the whole die again) take fourteen: the
+# router's parallel passes are most of a run, and its memory grows with the
+# routed design rather than with the threads. Placement keeps the count that
+# CI uses.
+cts grt: private CORES := 10
+route finish eco: private CORES := 14
 
 .PHONY: cts grt route finish eco
 cts: place
