@@ -39,7 +39,7 @@ FLOORPLAN_IN   := $(COMMON) flow/floorplan.mk flow/pins.tcl \
 PLACE_IN       := $(COMMON) flow/place.mk flow/place_post.tcl flow/clone.tcl flow/scan_stitch.tcl flow/spares.tcl \
 	flow/place_repair.tcl flow/clone_report.tcl flow/place_done.tcl flow/supplies.tcl
 CTS_IN         := $(COMMON) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/corner_report.tcl flow/hold_mend.tcl
-GRT_IN         := $(COMMON) flow/route.mk flow/post_grt.tcl flow/corner_report.tcl
+GRT_IN         := $(COMMON) flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl flow/corner_report.tcl
 ROUTE_IN       := $(COMMON) flow/route.mk
 FINISH_IN      := $(COMMON) flow/finish.mk flow/final_corners.tcl flow/corner_report.tcl
 ECO_IN         := $(COMMON) flow/cts.mk flow/finish.mk flow/eco.tcl flow/eco_extract.tcl flow/supplies.tcl flow/hold_mend.tcl \

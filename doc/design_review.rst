@@ -267,3 +267,34 @@ fix, and says where that run has not been made.
      - low
      - The ECO drives every register or gate clock pin more than 60 um from its tree cell through a buffer of its own half-way (the next pin is at 57.6 um).
      - sign-off clocks on 7_eco (pass, 48.2 ps at TT); ``make clock-tree`` on 7_eco puts the pin 41.5 ps after the mean at SS against the 44.4 ps port-path bar
+
+Found in the committed flow's routed database
+---------------------------------------------
+
+These faults were found on the routed 6_final of commit dddda46, in its
+sign-off run and in its ECO stage (run record "Committed flow routed").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``u_col/second_sum[58]``, the first flop of scan chain 10, is clocked 49.1 ps after the mean arrival at SS, against a window of 44.45 ps, because the useful skew step moved its branch twice. The step listed port path registers from the functional ports only, but sign-off also counts the flops on paths from scan_in and to scan_out, whose budgets count from the mean.
+     - medium
+     - The step leaves out only scan_en and scan_mode when it lists the port path registers, and moves a branch with such registers only while they stay within 25 ps of the mean at SS and FF.
+     - the tree stage's FLW-957 line and global route in the trial of run record "Committed flow routed"; not routed, and sign-off's clocks check has not been run on it
+   * - H2
+     - The ECO's detailed route stops with DRT-1231 on a pin of a net that the ECO did not touch, three times in a row on three nets, after 3 to 40 minutes each. Destroying only that net's wires and routing again does not converge.
+     - high
+     - After the first DRT-1231 the ECO destroys the wires of every net and routes all nets again along their guides; a second DRT-1231 stops the stage.
+     - not run
+   * - H3
+     - 41 scan-enable pins of transpose entries exceed the 320 ps slew limit at SS (up to 383 ps) on the routed database, while global route's repair left none. The routed wires of the scan-enable tree load its buffers more than global route's estimate; the nets were not studied further.
+     - medium
+     - The ECO's design rule repair on the extracted parasitics clears all 41 at SS and 37 at FF (FLW-978).
+     - the ECO's own count before and after its repair; no routed ECO database, so sign-off's electrical check has not passed on it

@@ -342,9 +342,15 @@ on the ungated tree instead.
   incoming paths while their outgoing paths have room gets one more delay
   buffer, and one in the opposite case gives back a buffer of the balance
   step. A move is made only where it raises the worse of the two slacks by
-  at least 2 ps, on branches that miss setup, for up to four rounds. A branch
-  with a register on a port path stays in place, since those registers must
-  stay within 5% of the period of the mean arrival. On the second floorplan's tree the row pass into the transpose
+  at least 2 ps, on branches that miss setup, for up to four rounds. The
+  registers on a port path must stay within 5% of the period (44.45 ps) of
+  the mean arrival at every corner, and this counts the first and last flop
+  of each scan chain, since scan_in and scan_out have budgets from the mean
+  too. A branch with such registers therefore moves only while they stay
+  within 25 ps of the mean at SS and FF after the move, which leaves 19 ps
+  for what routing changes in the tree. (On commit dddda46, which counted
+  only the functional ports, the first flop of scan chain 10 ended 49.1 ps
+  after the mean in sign-off, run record "Committed flow routed".) On the second floorplan's tree the row pass into the transpose
   buffer missed by 21.2 ps after repair, while the transpose entries' own
   outgoing paths had 3 to 94 ps (run record "Useful skew").
 - After the tree's timing repair, an endpoint still under zero hold, with
@@ -394,6 +400,19 @@ Repair margins
   second floorplan its setup repair reached -13.0 ps on its estimates and
   -21.8 ps once the changed nets were routed (run record "ECO on the second
   floorplan").
+- The ECO's detailed route keeps every wire that the ECO left alone. When
+  it stops with DRT-1231 (a pin with no access point, on a net that the ECO
+  did not touch), the ECO destroys the wires of every net and routes them
+  all again along their guides, at about the cost of the route stage. On
+  commit dddda46 it stopped so three times on three nets when only each
+  net's wires were destroyed (run record "Committed flow routed").
+- Global route reserves 45% of M2, 35% of M3, 25% of M4 and 15% of M5 to
+  M7 (layer adjustments), where placement keeps the platform's flat 25%.
+  Every cell pin is reached from M2, and the detailed router's first pass
+  put 59% of its violations on M2 while M5 to M7 were lightly used. In a
+  trial global route's M2 demand fell by 23% and setup did not worsen
+  (run record "Committed flow routed", Global route trials); no route has
+  been run with it yet.
 - Slew and capacitance are repaired with a margin of 20% from placement on.
   Sign-off's extraction read slews up to 9% above the flow's estimate on the
   first floorplan (347 ps against the 320 ps limit at the inputs of the

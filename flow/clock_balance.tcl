@@ -209,9 +209,15 @@ utl::info FLW 955 "Clock gates: $delay_buffers delay buffers; branch means $firs
 # buffer of the gate balance. A move is made only where it raises the worse
 # of the two slacks by 2 ps or more, on branches that miss setup. Slacks are
 # timed again after every round, for up to four rounds. Hold that a move
-# costs is left to the repair after the tree. Branches with a register on a
-# port path keep their place, because sign-off holds those registers within
-# 5% of the period of the mean arrival that the port budgets count from.
+# costs is left to the repair after the tree. Sign-off holds every register
+# on a port path within 5% of the period (44.45 ps) of the mean arrival that
+# the port budgets count from, at every corner. A branch with such registers
+# therefore moves only while they stay within 25 ps of the mean at SS and FF
+# after the move, which leaves 19 ps for what routing changes in the tree.
+# The scan inputs and outputs have port budgets too, so the first and last
+# flop of each chain count as port path registers. Only scan_en, timed by a
+# maximum delay that ignores the clock, and scan_mode, held by case analysis,
+# are left out: with them every register would count.
 proc branch_slacks {gate} {
   set incoming {}
   set outgoing {}
@@ -246,16 +252,11 @@ proc balance_buffer {gate} {
 set port_registers {}
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {![string match scan_* [get_full_name $port]]} {
+  if {[get_full_name $port] ni {scan_en scan_mode}} {
     lappend inputs $port
   }
 }
-set outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_* [get_full_name $port]]} {
-    lappend outputs $port
-  }
-}
+set outputs [all_outputs]
 foreach end [find_timing_paths -from $inputs -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
   dict set port_registers [string map {\\ {}} [get_full_name [[get_property $end endpoint] instance]]] 1
 }
@@ -263,22 +264,50 @@ foreach end [find_timing_paths -to $outputs -group_path_count 10000000 -endpoint
   dict set port_registers [string map {\\ {}} [get_full_name [[get_property $end startpoint] instance]]] 1
 }
 
-proc on_port_path {gate port_registers} {
-  foreach clock_pin [gate_registers $gate] {
-    if {[dict exists $port_registers [string range $clock_pin 0 [expr {[string last / $clock_pin] - 1}]]]} {
-      return 1
+# Clock arrivals of every register pin by name, less the corner's mean.
+proc register_offsets {} {
+  lassign [::clock_arrival::measure core_clk] clock_name register_pins register_means
+  set offsets {}
+  dict for {pin corners} $register_pins {
+    set name [string map {\\ {}} [get_full_name $pin]]
+    foreach corner {slow fast} {
+      dict set offsets $name $corner [expr {[dict get $corners $corner] - [dict get $register_means $corner]}]
     }
   }
-  return 0
+  return $offsets
 }
+
+# How late and how early the branch's port path registers are against the
+# mean, the worse corner of each; {} for a branch without any.
+proc port_offsets {gate port_registers offsets} {
+  set late {}
+  set early {}
+  foreach clock_pin [gate_registers $gate] {
+    if {![dict exists $port_registers [string range $clock_pin 0 [expr {[string last / $clock_pin] - 1}]]]} {
+      continue
+    }
+    if {![dict exists $offsets $clock_pin]} {
+      utl::error FLW 958 "No clock arrival for the port path register pin $clock_pin."
+    }
+    foreach corner {slow fast} {
+      set offset [dict get $offsets $clock_pin $corner]
+      set late [expr {$late eq {} ? $offset : max($late, $offset)}]
+      set early [expr {$early eq {} ? -$offset : max($early, -$offset)}]
+    }
+  }
+  return [expr {$late eq {} ? {} : [list $late $early]}]
+}
+set port_window 25e-12
 
 set skew_step [expr {$step * 1e12}]
 set later 0
 set earlier 0
+set held 0
 for {set round 1} {$round <= 4} {incr round} {
   set moves {}
+  set offsets [register_offsets]
   foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]] || [on_port_path $gate $port_registers]} {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
       continue
     }
     lassign [branch_slacks $gate] incoming outgoing
@@ -286,11 +315,27 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$worst >= 0} {
       continue
     }
+    set late_ok 1
+    set early_ok 1
+    set ports [port_offsets $gate $port_registers $offsets]
+    if {$ports ne {}} {
+      lassign $ports late early
+      set late_ok [expr {$late + $step <= $port_window}]
+      set early_ok [expr {$early + $step <= $port_window}]
+    }
     if {min($incoming + $skew_step, $outgoing - $skew_step) >= $worst + 2} {
-      lappend moves [list later $gate $incoming $outgoing]
+      if {$late_ok} {
+        lappend moves [list later $gate $incoming $outgoing]
+      } else {
+        incr held
+      }
     } elseif {min($incoming - $skew_step, $outgoing + $skew_step) >= $worst + 2 &&
               [balance_buffer $gate] ne "NULL"} {
-      lappend moves [list earlier $gate $incoming $outgoing]
+      if {$early_ok} {
+        lappend moves [list earlier $gate $incoming $outgoing]
+      } else {
+        incr held
+      }
     }
   }
   foreach move $moves {
@@ -321,4 +366,16 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
-utl::info FLW 957 "Useful skew: $later delay buffers added, $earlier balance buffers taken out; [dict size $port_registers] port path registers left in place."
+set offsets [register_offsets]
+set worst_port 0
+dict for {name value} $port_registers {
+  foreach pin [list $name/CLK $name/clk] {
+    if {[dict exists $offsets $pin]} {
+      foreach corner {slow fast} {
+        set worst_port [expr {max($worst_port, abs([dict get $offsets $pin $corner]))}]
+      }
+    }
+  }
+}
+utl::info FLW 957 [format "Useful skew: %d delay buffers added, %d balance buffers taken out, %d moves held for %d port path registers; port path registers now within %.1f ps of the mean (SS and FF)" \
+  $later $earlier $held [dict size $port_registers] [expr {$worst_port * 1e12}]]

@@ -533,8 +533,14 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # DETAILED ROUTE
 # Every net that kept its wires counts as routed, so the router's first
 # passes route only the nets without wires and leave the others in place.
-# It can stop with DRT-1231 on the pin of a net that the ECO left alone.
-# Destroying that net's wires as well and routing again clears it.
+# It can stop with DRT-1231 on the pin of a net that the ECO left alone,
+# once the passes reach a region where the router computed no access
+# points. On the committed flow's 6_final it stopped so three times in a row
+# on three different nets (after 10, 40 and 40 minutes), each time after
+# only that net's wires were destroyed (run record "Committed flow routed").
+# After the first such stop the wires of every net are therefore destroyed
+# and the nets are routed again along their guides, which takes about as
+# long as the route stage but computes access for every pin.
 set drc_report $::env(REPORTS_DIR)/7_eco_drc.rpt
 set route_iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ?
   $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
@@ -549,22 +555,20 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$message ne "DRT-1231" || $pins eq {} || $attempt == 3} {
+  if {$message ne "DRT-1231" || $pins eq {} || $attempt == 2} {
     error $message
   }
   foreach {line pin} $pins {
-    set owner [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set term [string range $pin [expr {[string last / $pin] + 1}] end]
-    if {$owner eq "PIN"} {
-      set net [[$block findBTerm $term] getNet]
-    } else {
-      set net [[[$block findInst $owner] findITerm $term] getNet]
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: DRT-1231 on $pin, wires of [$net getName] destroyed"
+    puts "eco: DRT-1231 on $pin"
   }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of all $destroyed routed nets destroyed, routing again along the guides"
 }
 if {![design_is_routed]} {
   utl::error FLW 971 "unrouted nets remain after the ECO's detailed route"

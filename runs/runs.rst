@@ -180,6 +180,42 @@ hold is the worse of SS and FF.
      - 0
      - not routed
      - 14189 um2, 60%
+   * - committed flow routed (runs/committed_flow_route.rst)
+     - dddda46 from the build cache of ed55a24's global route, fourteen threads
+     - finish (6_final), sign-off without --record
+     - -19.6
+     - -304
+     - +0.6 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass; clocks and electrical fail
+     - 14189 um2, 60%
+   * - its ECO stage (runs/committed_flow_route.rst)
+     - dddda46
+     - stopped in detailed route (DRT-1231, three times)
+     - -2.4 on the repair's estimates
+     - not routed
+     - +10.0 ps at FF on estimates
+     - 0
+     - no database written
+     - not written
+   * - global route trial: layer adjustments 0.45, 0.35, 0.25, 0.15 (runs/committed_flow_route.rst)
+     - ed55a24's tree stage with flow/pre_grt.tcl
+     - global route
+     - -30.8
+     - -607
+     - +2.7 ps at FF
+     - 0
+     - not routed
+     - not read
+   * - global route trial: the port path rule with those adjustments, as committed (runs/committed_flow_route.rst)
+     - ed55a24 with the committed flow/clock_balance.tcl and flow/pre_grt.tcl
+     - global route
+     - -31.6
+     - -457
+     - +9.7 ps at FF
+     - 0
+     - not routed
+     - not read
 
 Records:
 
@@ -211,6 +247,9 @@ Records:
 - useful_skew.rst: the clock derate on the row pass into the transpose
   buffer, the useful skew step and its trials to global route, and the hold
   mends.
+- committed_flow_route.rst: the committed flow's detailed route, finish and
+  the sign-off of its 6_final, its ECO stage that stopped with DRT-1231, and
+  the global route trials of the port path rule and the layer adjustments.
 
 stage_table_eco.txt is the stage table of 7_eco as ``make views
 VIEWS_ONLY=1`` wrote it at commit ea1e9f7 (scripts/stage_table.tcl).
