@@ -91,6 +91,9 @@ checkout.
    * - flow/supplies.tcl, connect_supplies (FLW-0963, at the end of placement and in the ECO)
      - the placed database 3_place of the second floorplan's build (commit 93a1217), which has 1,604 open supply pins, read in a scratch session with its global connection rules cleared (``clear_global_connect``)
      - ``[ERROR FLW-0963] 1604 supply pins on no net after global_connect: spare_0_1_inv_1/VDD ...``, exit with an error. With the rules kept, the same database passes (``FLW-0964 Supplies connected, 560 dont_touch cells released for it``)
+   * - flow/clock_balance.tcl, port_offsets (FLW-0958, in the useful skew step)
+     - the tree database of the committed port path rule's global route trial (run record "Committed flow routed"), read in a scratch session with the procedures taken from the file, and the branch of ``u_col/u_second_gate`` given one port path register whose clock arrival was removed from the measured set
+     - ``[ERROR FLW-0958] No clock arrival for the port path register pin u_col/second_sum[38]$_DFF_P_/CLK.``, exit with an error. With the arrival kept, the same call returns the branch's offsets, +6.8 ps late and 3.2 ps early
 
 The tree database of that run, read unchanged as a good input, reaches 64.1
 to 64.8 ps of slew at the four SRAM clock pins at SS, while no register or
