@@ -40,6 +40,10 @@ its own parasitics):
 Setup improved from -33.3 ps at global route to -19.6 ps, against -42.1 ps
 to -24.4 ps for the second floorplan's flow.
 
+layout_committed_flow.png is this 6_final as ``make picture-final
+FINAL=6_final VIEWS_ONLY=1`` drew it (flow/picture.tcl), scaled to 1000 by
+651 pixels.
+
 Sign-off of 6_final
 -------------------
 

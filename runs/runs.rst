@@ -249,7 +249,8 @@ Records:
   mends.
 - committed_flow_route.rst: the committed flow's detailed route, finish and
   the sign-off of its 6_final, its ECO stage that stopped with DRT-1231, and
-  the global route trials of the port path rule and the layer adjustments.
+  the global route trials of the port path rule and the layer adjustments;
+  layout_committed_flow.png is the routed layout of that 6_final.
 
 stage_table_eco.txt is the stage table of 7_eco as ``make views
 VIEWS_ONLY=1`` wrote it at commit ea1e9f7 (scripts/stage_table.tcl).
