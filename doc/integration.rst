@@ -498,13 +498,13 @@ These misses of 7_eco's sign-off stand in signoff/pending.
 
    * - Item
      - Figure (7_eco)
-     - Fix in the committed flow, not yet routed
+     - Fix in the committed flow
    * - setup at SS
      - -21.8 ps on 44 of 18,025 endpoints, row pass into the transpose buffer
-     - useful skew on the gated branches and hold mends after the tree (Design review, G3)
+     - useful skew on the gated branches and hold mends after the tree (Design review, G3); -19.6 ps on the routed 6_final of commit dddda46, whose ECO did not end, and not yet routed with the port path rule of H1
    * - rtl check
      - 3,428 of 5,511 registers differ, from clones that read only copies of their own register
-     - a register's own next-state logic stays on the original when it is cloned (G2)
+     - a register's own next-state logic stays on the original when it is cloned (G2); the check passes on the routed 6_final of commit dddda46
 
 Beyond these, ``u_pass/pass_out_valid`` lies 41.5 ps after the mean at SS
 against the 44.4 ps bar, and one SRAM is clocked 114.6 ps ahead at FF, 4.6 ps
