@@ -185,3 +185,20 @@ FF. Its tree stage reported:
 with no overflow. Both changes are committed together. Neither has been
 routed: whether the adjustments shorten the detailed route, which was
 their aim, is not known yet.
+
+The main build was then rebuilt from the tree stage with the committed files
+(commit bd98ad1, ``make grt``, nothing else running beside it after the CI
+dry run). The tree stage repeated the trial's lines exactly (FLW-957 and
+``tree after repair slow: setup WNS -9.6 ps TNS -73 ps``). Global route
+ended at:
+
+.. code-block:: text
+
+   global route slow: setup WNS -31.5 ps TNS -456 ps, hold WNS 13.9 ps TNS 0 ps
+   global route fast: setup WNS 189.9 ps TNS 0 ps, hold WNS 9.7 ps TNS 0 ps
+
+This is 0.1 ps and 1 ps of TNS off the trial, so global route did not repeat
+exactly. The trial's hook differed from the committed one only in its
+comments, and the trial ran beside other jobs. The cause of the difference
+was not looked for. The build cache now holds this global route for the
+next detailed route.
