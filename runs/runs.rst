@@ -144,7 +144,7 @@ hold is the worse of SS and FF.
      - 0
      - 0 router violations; DRC and LVS pass
      - not read
-   * - ECO of that database (runs/eco_second_floorplan.rst), the design of record
+   * - ECO of that database (runs/eco_second_floorplan.rst), the design of record until commit 478e135's route
      - ECO of f4273dc on 93a1217's 6_final
      - 7_eco, signed off in part: SIGNOFF OPEN, open rtl and slack
      - -21.8
@@ -216,6 +216,33 @@ hold is the worse of SS and FF.
      - 0
      - not routed
      - not read
+   * - front end repeated from an empty folder (runs/layer_adjustments_route.rst)
+     - clean clone of 478e135, Makefile thread counts
+     - global route
+     - -31.6
+     - -457
+     - +9.7 ps at FF
+     - 0
+     - not routed
+     - not read
+   * - layer adjustments routed (runs/layer_adjustments_route.rst), the design of record
+     - 478e135 from the build cache of its global route (-31.5 ps), fourteen threads
+     - finish (6_final), SIGNOFF OPEN, open slack, recorded
+     - -19.5
+     - -85
+     - -0.3 ps at FF on 3 scan hops
+     - 0
+     - 0 router violations; DRC and LVS pass; IR drop 1.27% and 1.25%
+     - 14165 um2, 59%
+   * - its ECO stage (runs/layer_adjustments_route.rst)
+     - 478e135
+     - stopped by the end of the working session during the full reroute; no 7_eco
+     - +2.5 on the repair's estimates
+     - 0 on the repair's estimates
+     - +10.0 ps at FF on estimates
+     - 0
+     - not routed
+     - not read
 
 Records:
 
@@ -251,8 +278,15 @@ Records:
   the sign-off of its 6_final, its ECO stage that stopped with DRT-1231, and
   the global route trials of the port path rule and the layer adjustments;
   layout_committed_flow.png is the routed layout of that 6_final.
+- layer_adjustments_route.rst: the detailed route with global route's layer
+  adjustments and the port path rule (commit 478e135), the repeat of its
+  front end from an empty folder, the recorded sign-off of its 6_final (the
+  design of record), and its ECO stage; layout_adjusted.png is the routed
+  layout of that 6_final.
 
-stage_table_eco.txt is the stage table of 7_eco as ``make views
+stage_table_adjusted.txt is the stage table of commit 478e135's 6_final, the
+design of record, as ``make views VIEWS_ONLY=1 FINAL=6_final`` wrote it
+(scripts/stage_table.tcl). stage_table_eco.txt is the stage table of 7_eco as ``make views
 VIEWS_ONLY=1`` wrote it at commit ea1e9f7 (scripts/stage_table.tcl).
 
 Report excerpts from the placed design of commit cdb457a (built by .ci/run
