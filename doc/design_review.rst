@@ -287,14 +287,35 @@ sign-off run and in its ECO stage (run record "Committed flow routed").
      - ``u_col/second_sum[58]``, the first flop of scan chain 10, is clocked 49.1 ps after the mean arrival at SS, against a window of 44.45 ps, because the useful skew step moved its branch twice. The step listed port path registers from the functional ports only, but sign-off also counts the flops on paths from scan_in and to scan_out, whose budgets count from the mean.
      - medium
      - The step leaves out only scan_en and scan_mode when it lists the port path registers, and moves a branch with such registers only while they stay within 25 ps of the mean at SS and FF.
-     - the tree stage's FLW-957 line and global route in the trial of run record "Committed flow routed"; not routed, and sign-off's clocks check has not been run on it
+     - the tree stage's FLW-957 line and global route in the trial of run record "Committed flow routed"; sign-off's clocks check on the routed 6_final of commit 478e135 passes, with the chain 10 flop 27.7 ps after the mean at SS (run record "Layer adjustments routed")
    * - H2
      - The ECO's detailed route stops with DRT-1231 on a pin of a net that the ECO did not touch, three times in a row on three nets, after 3 to 40 minutes each. Destroying only that net's wires and routing again does not converge.
      - high
      - After the first DRT-1231 the ECO destroys the wires of every net and routes all nets again along their guides; a second DRT-1231 stops the stage.
-     - not run
+     - run on the routed 6_final of commit 478e135: the incremental route stopped with DRT-1231 on the same pin as before (u_pass/pass_out_data[175]/SE), and the stage went on to the full reroute (run record "Layer adjustments routed"); the cause of the stop is not known
    * - H3
      - 41 scan-enable pins of transpose entries exceed the 320 ps slew limit at SS (up to 383 ps) on the routed database, while global route's repair left none. The routed wires of the scan-enable tree load its buffers more than global route's estimate; the nets were not studied further.
      - medium
      - The ECO's design rule repair on the extracted parasitics clears all 41 at SS and 37 at FF (FLW-978).
-     - the ECO's own count before and after its repair; no routed ECO database, so sign-off's electrical check has not passed on it
+     - the ECO's own count before and after its repair; sign-off's electrical check passes on the routed 6_final of commit 478e135 before any ECO (run record "Layer adjustments routed"), so the layer adjustments or the new placement of the tree removed the misses there; the ECO's repair has not been judged by sign-off
+
+Found in the routed database with the layer adjustments
+-------------------------------------------------------
+
+This fault was found on the routed 6_final of commit 478e135 by its
+sign-off run (run record "Layer adjustments routed").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H4
+     - Hold at FF misses by 0.27, 0.23 and 0.06 ps on three scan hops (SI pins of ``u_col/coef_abs[54]``, a clone of ``u_transpose/column_index[1]`` and ``u_transpose/places[3].entries[7].value[11]``). The tree stage and global route repair hold to 10 ps above the 8 ps uncertainty on estimated parasitics, and detailed routing used up the 10 ps on these three.
+     - low
+     - The ECO repairs hold on the extracted parasitics to the same margin (+10.0 ps at FF on its estimates, 95 hold buffers). A larger margin before routing was not tried, since every hold buffer before routing costs area and routing, and the 5,601 scan hops would take most of them.
+     - the ECO stage's figures before and after its repair; sign-off of the ECO's database not run
