@@ -291,8 +291,8 @@ sign-off run and in its ECO stage (run record "Committed flow routed").
    * - H2
      - The ECO's detailed route stops with DRT-1231 on a pin of a net that the ECO did not touch, three times in a row on three nets, after 3 to 40 minutes each. Destroying only that net's wires and routing again does not converge.
      - high
-     - After the first DRT-1231 the ECO destroys the wires of every net and routes all nets again along their guides; a second DRT-1231 stops the stage.
-     - run on the routed 6_final of commit 478e135: the incremental route stopped with DRT-1231 on the same pin as before (u_pass/pass_out_data[175]/SE), and the stage went on to the full reroute (run record "Layer adjustments routed"); the cause of the stop is not known
+     - Before routing, the ECO also destroys the wires of every signal net on a pin within 0.3 um of a cell that it placed or moved (flow/eco_neighbours.tcl), on the assumption, not shown, that such a cell takes the access that the route stage chose for a pin beside it. On a stop it destroys the named pins' nets' wires and routes again, twice at most, and then routes every net again along its guides; a stop after that ends the stage. The earlier fix, the full reroute at the first stop, ran on the routed 6_final of commit 478e135: the incremental route stopped on the same pin as before (u_pass/pass_out_data[175]/SE), and the full reroute was cut off by the end of the working session (run record "Layer adjustments routed").
+     - not run with the neighbour nets; the cause of the stop is not known
    * - H3
      - 41 scan-enable pins of transpose entries exceed the 320 ps slew limit at SS (up to 383 ps) on the routed database, while global route's repair left none. The routed wires of the scan-enable tree load its buffers more than global route's estimate; the nets were not studied further.
      - medium

@@ -12,6 +12,7 @@ set results $::env(RESULTS_DIR)
 set ::flow_dir [file dirname [file normalize [info script]]]
 source $::flow_dir/supplies.tcl
 source $::flow_dir/hold_mend.tcl
+source $::flow_dir/eco_neighbours.tcl
 read_db $results/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
@@ -455,6 +456,7 @@ check_placement -verbose
 # wires, with the nets that the router's report of the input names.
 set changed {}
 set changes {}
+set placed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set state [cell_state $inst]
@@ -471,6 +473,9 @@ foreach inst [$block getInsts] {
       }
     }
     lappend changes "changed $name [[$inst getMaster] getName] [join $what ,]"
+    if {"footprint" in $what || "place" in $what || "orientation" in $what} {
+      lappend placed_insts $inst
+    }
 
     # A cell that only had a pin moved to another net, such as a load that
     # a new buffer took over, keeps the wires of its other pins' nets (its
@@ -496,6 +501,7 @@ foreach inst [$block getInsts] {
     }
   } else {
     lappend changes "added $name [[$inst getMaster] getName]"
+    lappend placed_insts $inst
   }
   foreach {pin net} [lindex $state 3] {
     dict set changed $net 1
@@ -510,6 +516,34 @@ dict for {name old} $cells_before {
 foreach name $drc_nets {
   dict set changed $name 1
 }
+
+# NEIGHBOURS OF NEW AND MOVED CELLS
+# The incremental route stopped with DRT-1231 (a pin without an access
+# point) on pins of nets that the ECO had not changed: on commit dddda46's
+# route three times on three nets, each time after only the last net's
+# wires were destroyed, and on commit 478e135's route on the same pin as
+# the first of those, the scan-enable pin of u_pass/pass_out_data[175].
+# That flop is in the output register of u_pass, whose valid flop got a
+# clock pin buffer in both ECOs; whether the two cells were neighbours was
+# not read. The working assumption here is that a cell that the ECO placed
+# or moved takes the access that the route stage chose for a pin next to
+# it, and that the router finds new access only for pins whose nets have
+# no wires. So every signal pin of an unchanged cell that lies within
+# ECO_NEIGHBOUR_HALO um (0.3 unless set, about five poly pitches across and
+# into the next row up and down) of a cell that the ECO added, resized or
+# moved loses its net's wires too. On the placed database of commit
+# ac15b24, 340 cells taken at even steps through the instance list had
+# 3,941 such nets at 0.3 um and 13,786 at 1.0 um. Clock pins are left out,
+# so that no clock net is routed again unless it was changed; a stop on
+# one of them is handled below.
+set halo [expr {round([expr {[info exists ::env(ECO_NEIGHBOUR_HALO)] ?
+  $::env(ECO_NEIGHBOUR_HALO) : 0.3}] * [$block getDbUnitsPerMicron])}]
+set neighbours [eco_neighbour_nets $block $placed_insts $changed $halo]
+foreach name [dict get $neighbours nets] {
+  dict set changed $name 1
+  lappend changes "neighbour net $name"
+}
+puts "eco: [llength [dict get $neighbours nets]] nets on [dict get $neighbours pins] signal pins next to [llength $placed_insts] placed cells lose their wires; [dict get $neighbours clock_pins] clock pins there keep theirs"
 
 set rewired {}
 foreach name [dict keys $changed] {
@@ -533,33 +567,59 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # DETAILED ROUTE
 # Every net that kept its wires counts as routed, so the router's first
 # passes route only the nets without wires and leave the others in place.
-# It can stop with DRT-1231 on the pin of a net that the ECO left alone,
-# once the passes reach a region where the router computed no access
-# points. On the committed flow's 6_final it stopped so three times in a row
-# on three different nets (after 10, 40 and 40 minutes), each time after
-# only that net's wires were destroyed (run record "Committed flow routed").
-# After the first such stop the wires of every net are therefore destroyed
-# and the nets are routed again along their guides, which takes about as
-# long as the route stage but computes access for every pin.
+# It can stop with DRT-1231 on the pin of a net that the ECO left alone
+# (see NEIGHBOURS above). On such a stop the named pins' nets lose their
+# wires and the route runs again, up to ECO_ACCESS_RETRIES times (2 unless
+# set); on commit dddda46's route that alone did not converge (three stops
+# on three nets, run record "Committed flow routed"). After that the wires
+# of every net are destroyed and all nets are routed again along their
+# guides, which takes about as long as the route stage but computes access
+# for every pin. A stop after that ends the stage.
 set drc_report $::env(REPORTS_DIR)/7_eco_drc.rpt
 set route_iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ?
   $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+set access_retries [expr {[info exists ::env(ECO_ACCESS_RETRIES)] ? $::env(ECO_ACCESS_RETRIES) : 2}]
+set rerouted_all 0
 for {set attempt 1} {1} {incr attempt} {
   file delete -force $drc_report
+  set started [clock seconds]
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
   } message]
   set log [utl::teeStringEnd]
+  set took [expr {[clock seconds] - $started}]
   if {!$failed} {
+    puts "eco: detailed route attempt $attempt done in $took s"
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$message ne "DRT-1231" || $pins eq {} || $attempt == 2} {
+  if {$message ne "DRT-1231" || $pins eq {} || $rerouted_all} {
     error $message
   }
+  puts "eco: detailed route attempt $attempt stopped after $took s"
+  set lost {}
   foreach {line pin} $pins {
     puts "eco: DRT-1231 on $pin"
+    set name [string map {\\ {}} $pin]
+    lassign [split_pin_name $name] owner term
+    set inst [$block findInst [lindex [split_pin_name $pin] 0]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $owner]
+    }
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm $term]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        lappend lost [$iterm getNet]
+      }
+    }
+  }
+  if {$attempt <= $access_retries && $lost ne {}} {
+    foreach net $lost {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: wires of [$net getName] destroyed, routing again"
+    }
+    continue
   }
   set destroyed 0
   foreach net [$block getNets] {
@@ -568,6 +628,7 @@ for {set attempt 1} {1} {incr attempt} {
       incr destroyed
     }
   }
+  set rerouted_all 1
   puts "eco: wires of all $destroyed routed nets destroyed, routing again along the guides"
 }
 if {![design_is_routed]} {
