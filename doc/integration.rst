@@ -11,11 +11,10 @@ gives what a top level needs in order to place, connect, time, power and test
 the block.
 
 The block is not signed off. The open items are listed at the end. Every
-figure below names the run that made it. The design of record is 7_eco, the
-ECO of the second floorplan (rebuilt power grid, SRAM channel, clock tree
-steps and spare cells), and its views and figures are given here. The release
-run, ``make signoff`` from a clean checkout with the committed flow, has not
-been run, and every figure is to be renewed from it.
+figure below names the run that made it. The design of record is 6_final of
+commit f87531d, built from an empty folder and judged by ``make signoff
+FINAL=6_final`` (run record "Rebuild from an empty folder"), and its views
+and figures are given here.
 
 .. list-table::
    :header-rows: 1
@@ -23,19 +22,19 @@ been run, and every figure is to be renewed from it.
    * - Run
      - Run record
      - Database
-   * - ECO of the second floorplan
-     - ECO on the second floorplan
-     - 7_eco, the ECO stage of commit f4273dc on the 6_final of commit 93a1217 (RTL 12f72e2); judged by ``signoff run`` at commit 3f7726f; views, stage table and ``make clock-tree`` with ``VIEWS_ONLY=1`` at commit ea1e9f7
+   * - release run on 6_final
+     - Rebuild from an empty folder
+     - 6_final of commit f87531d (RTL 12f72e2); views, sign-off (``signoff run --record``), stage table, clock tree and scan shift all from ``make signoff FINAL=6_final`` at that commit
 
 Views
 -----
 
 ``make views`` writes every view into build/views/ from the final database
 (7_eco, or 6_final with ``FINAL=6_final``). The views at hand were written
-from 7_eco with ``VIEWS_ONLY=1``. Their stand-alone constraints, read back in
+from 6_final by the release run. Their stand-alone constraints, read back in
 a fresh session, time exactly as the committed ones at SS (func: setup WNS
--21.8 ps, TNS -285.9 ps, 44 endpoints failing, hold WNS 21.5 ps; shift: no
-failing endpoint, hold WNS 38.4 ps), and the abstract passes
+-20.2 ps, TNS -109.0 ps, 18 endpoints failing, hold WNS 15.7 ps; shift: no
+failing endpoint, hold WNS 38.3 ps), and the abstract passes
 scripts/check_lef.py.
 
 .. list-table::
@@ -238,64 +237,66 @@ as the budgets count it. The spread is the latest register less the earliest.
      - Run
    * - ``core_clk``
      - SS
-     - 5538
-     - 367.0
-     - 339.0
-     - 408.5
-     - 69.5
-     - 7_eco, ``make clock-tree``
+     - 5543
+     - 380.7
+     - 351.5
+     - 447.0
+     - 95.5
+     - release run, clock_tree
    * - ``core_clk``
      - TT
-     - 5538
-     - 275.9
-     - 253.2
-     - 307.5
-     - 54.3
-     - 7_eco, ``make clock-tree``
+     - 5543
+     - 286.9
+     - 261.8
+     - 335.9
+     - 74.1
+     - release run, clock_tree
    * - ``core_clk``
      - FF
-     - 5538
-     - 224.3
-     - 205.0
-     - 250.5
-     - 45.5
-     - 7_eco, ``make clock-tree``
+     - 5543
+     - 233.4
+     - 211.2
+     - 272.6
+     - 61.4
+     - release run, clock_tree
    * - ``apb_clk``
      - SS
      - 63
-     - 191.3
-     - 183.4
-     - 196.8
-     - 13.4
-     - 7_eco, ``make clock-tree``
+     - 197.2
+     - 187.2
+     - 203.5
+     - 16.3
+     - release run, clock_tree
    * - ``apb_clk``
      - FF
      - 63
-     - 111.2
-     - 107.5
-     - 115.2
-     - 7.7
-     - 7_eco, ``make clock-tree``
+     - 113.4
+     - 107.1
+     - 118.1
+     - 11.0
+     - release run, clock_tree
 
-The 1,261 ``core_clk`` registers on port paths lie from -12.2 to +41.5 ps
-around the mean at SS, -9.6 to +31.6 ps at TT and -8.0 to +26.2 ps at FF,
-against a bar of 44.4 ps. The worst of them is ``u_pass/pass_out_valid``,
-whose clock pin the ECO drives through a buffer of its own, since it lay
-81 um from its leaf buffer. The 54 ``apb_clk`` port registers lie within
-7.8 ps of their mean. Clock-pin slew at TT is at most 48.2 ps at registers
-and 64.8 ps at an SRAM clock pin, which the 60 ps limit does not cover.
+The 1,261 ``core_clk`` registers on port paths lie from -24.9 to +28.2 ps
+around the mean at SS, -19.5 to +24.4 ps at TT and -16.0 to +21.8 ps at FF,
+against a bar of 44.4 ps. The worst of them is ``u_col/second_sum[58]``, the
+first flop of scan chain 10. The 54 ``apb_clk`` port registers lie within
+10.0 ps of their mean. Clock-pin slew at TT is at most 58.7 ps, at
+``u_pass/pass_out_valid``, whose clock pin lies 81.5 um from its leaf buffer
+(the ECO stage drives it through a buffer of its own; 6_final does not), and
+64.2 ps at an SRAM clock pin at SS, which the 60 ps limit does not cover.
 
 The SRAM clock pins are hung on the ungated ``core_clk`` tree ahead of the
 registers' mean, which the macros' 50 ps of hold needs. The flow aims at 60
-to 110 ps at FF on the tree stage's estimates. On 7_eco the four SRAMs are
-77.3 to 114.6 ps ahead at FF, 91.5 to 137.8 ps at TT and 116.9 to 180.6 ps
-at SS (``u_sram_s0_b0`` the earliest), so one lies 4.6 ps beyond the flow's
-window at FF. Setup on its address and write data paths is met.
+to 110 ps at FF on the tree stage's estimates. In the design of record the
+four SRAMs are 79.8 to 95.0 ps ahead at FF, 95.1 to 111.0 ps at TT and 122.0
+to 142.8 ps at SS (``u_sram_s0_b0`` the latest of them), all within the
+flow's window at FF. Setup on their address and write data paths is met.
 
 Slack
 ~~~~~
 
-Sign-off timing of 7_eco, with extracted parasitics and 5% OCV:
+Sign-off timing of the design of record, with extracted parasitics and 5%
+OCV (release run, ``signoff run``, slack):
 
 .. list-table::
    :header-rows: 1
@@ -306,24 +307,27 @@ Sign-off timing of 7_eco, with extracted parasitics and 5% OCV:
      - Hold (ps)
    * - func
      - SS
-     - -21.8 (open)
-     - +21.5
+     - -20.2 (open)
+     - +15.7
    * - func
      - TT
-     - +119.7
-     - +15.5
+     - +128.6
+     - +6.4
    * - func
      - FF
-     - +182.2
-     - +10.0
+     - +187.8
+     - +0.07
    * - shift
      - SS, TT, FF
-     - at least +4,789.7
-     - +21.5, +15.5, +10.0
+     - at least +4,789.3
+     - +15.7, +6.4, +0.07
 
-Hold is repaired to 10 ps above the uncertainty on the second floorplan (15 ps
-before), because a block's hold reads 4 to 6 ps worse in flat timing at the
-top than alone. A top that times flat reads ``rtu.v`` and links it, and reads
+Hold is repaired to 10 ps above the uncertainty up to global route (15 ps
+on the first floorplan), because a block's hold reads 4 to 6 ps worse in
+flat timing at the top than alone. Detailed routing takes most of that back
+on a few scan hops: the design of record keeps 0.07 ps at FF, so a top that
+times flat should expect hold misses of a few ps on scan hops inside the
+block until the ECO stage's hold repair is in the design of record. A top that times flat reads ``rtu.v`` and links it, and reads
 ``rtu.spef`` with ``-path`` set to the block's instance.
 
 Pass-through bus
@@ -378,10 +382,11 @@ shift.
 Scan
 ----
 
-The block has 12 scan chains of 466 to 467 flops (second floorplan's
-stitching report; the shift through the routed netlist was last run on the
-second build of the first floorplan). Every flop except the four reset synchronizer
-flops and the spare flops is on a chain.
+The block has 12 scan chains, nine of 467 flops and three of 466 (the
+stitching report of the design of record's build). The release run shifted
+a pattern through all 12 in the routed netlist (scripts/check_scan_shift.sh,
+PASS). Every flop except the four reset synchronizer flops and the spare
+flops is on a chain.
 
 - Chain 0 starts at ``scan_in[0]`` with the ``apb_clk`` flops, then passes a
   DLLx1 lockup latch (``scan_lockup``) on ``apb_clk``, and goes on through
@@ -391,7 +396,7 @@ flops and the spare flops is on a chain.
 - In shift both clock ports run at 100 MHz in phase from the tester, with
   ``scan_en`` and ``scan_mode`` at 1 and both resets at 1. The clock gates pass
   the clock through their test enable.
-- On the second floorplan every scan port that stitching connects gets a BUFx4
+- Every scan port that stitching connects gets a BUFx4
   beside its pin (the 12 ``scan_in``, the 12 ``scan_out`` and ``scan_en``,
   25 ports).
 
@@ -418,9 +423,9 @@ Power
 -----
 
 The supply pins are the M9 straps of VDD and VSS, which run north to south
-across the core (y 1.07 to 123.13 um). On the second floorplan they are 2.0 um
-wide and 1.0 um apart, VDD and VSS in turn, one strap of each rail every
-6.0 um. On the first floorplan they were 1.6 um wide, one of each rail every
+across the core (y 1.07 to 123.13 um). Since the second floorplan they are
+2.0 um wide and 1.0 um apart, VDD and VSS in turn, one strap of each rail
+every 6.0 um. On the first floorplan they were 1.6 um wide, one of each rail every
 21.6 um.
 
 The block's IR drop is judged with sources standing in for the chip's bumps,
@@ -434,7 +439,7 @@ bump positions:
   wholly under it
 
 The power on the testbench's workload (4,947 ns at 889 ps) at the typical
-corner, from the sign-off run of 7_eco, is an estimate because the SRAM part
+corner, from the release run's sign-off, is an estimate because the SRAM part
 rests on the fakeram Liberty:
 
 .. list-table::
@@ -443,7 +448,7 @@ rests on the fakeram Liberty:
    * - Part
      - Power (mW)
    * - total
-     - 51.8
+     - 51.7
    * - internal
      - 34.3
    * - switching
@@ -451,22 +456,22 @@ rests on the fakeram Liberty:
    * - leakage
      - 0.7
    * - clock network
-     - 8.4
+     - 8.6
    * - four SRAMs
      - 12.8
 
 That is 74 mA on each rail at 0.7 V. The specification's limit on static IR
 drop is 2% per rail for the chip, and the drops of the levels add, so the top
 shares the 2% out. The block's share is its own drop, from the bumps to its
-cells. On 7_eco the block takes 1.25% (8.76 mV) on VDD and 1.26% (8.81 mV)
-on VSS with these sources, which leaves the top about 0.7 points of each
-rail. The first floorplan's grid took 2.99% and 3.60%.
+cells. In the design of record the block takes 1.27% (8.88 mV) on VDD and
+1.26% (8.79 mV) on VSS with these sources (release run, ``signoff run``,
+ir), which leaves the top about 0.7 points of each rail. The first floorplan's grid took 2.99% and 3.60%.
 
 Spare cells
 -----------
 
-On the second floorplan the block holds 56 groups of spare cells, 616 cells
-in all, on a 10 x 8 grid over the core outside the SRAM keep-outs. Each group
+The block holds 56 groups of spare cells, 616 cells in all (counted in the
+design of record's netlist), on a 10 x 8 grid over the core outside the SRAM keep-outs. Each group
 has a TIELOx1, two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI21x1, a
 BUFx4 and a DFFHQNx1, all LVT, with every input held low by the tie cell. The
 instances are named ``spare_R_C_KIND`` by grid row and column
@@ -491,21 +496,18 @@ no layout. Every figure that depends on it is an estimate.
 Open items
 ----------
 
-These misses of 7_eco's sign-off stand in signoff/pending.
+This miss of the release run's sign-off stands in signoff/pending.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (7_eco)
-     - Fix in the committed flow
+     - Figure (design of record)
+     - Where it stands
    * - setup at SS
-     - -21.8 ps on 44 of 18,025 endpoints, row pass into the transpose buffer
-     - useful skew on the gated branches and hold mends after the tree (Design review, G3); -19.6 ps on the routed 6_final of commit dddda46, whose ECO did not end, and not yet routed with the port path rule of H1
-   * - rtl check
-     - 3,428 of 5,511 registers differ, from clones that read only copies of their own register
-     - a register's own next-state logic stays on the original when it is cloned (G2); the check passes on the routed 6_final of commit dddda46
+     - -20.2 ps on 18 of 18,040 endpoints (TNS -109 ps), row pass into the transpose buffer
+     - the clock takes about 46 ps of the worst path (README, Open items); the ECO stage repairs it on the routed parasitics, and its result replaces 6_final only where no figure ends worse (run record "Rebuild from an empty folder")
 
-Beyond these, ``u_pass/pass_out_valid`` lies 41.5 ps after the mean at SS
-against the 44.4 ps bar, and one SRAM is clocked 114.6 ps ahead at FF, 4.6 ps
-beyond the flow's window.
+Beyond it, hold at FF is met by 0.07 ps only (Slack above), and the
+``u_pass/pass_out_valid`` clock pin, at 58.7 ps of slew at TT, is 1.3 ps
+under the 60 ps limit.

@@ -225,7 +225,7 @@ hold is the worse of SS and FF.
      - 0
      - not routed
      - not read
-   * - layer adjustments routed (runs/layer_adjustments_route.rst), the design of record
+   * - layer adjustments routed (runs/layer_adjustments_route.rst), the design of record until the rebuild
      - 478e135 from the build cache of its global route (-31.5 ps), fourteen threads
      - finish (6_final), SIGNOFF OPEN, open slack, recorded
      - -19.5
@@ -243,6 +243,15 @@ hold is the worse of SS and FF.
      - 0
      - not routed
      - not read
+   * - rebuild from an empty folder (runs/rebuild_release.rst), the design of record
+     - f87531d, empty build folder, Makefile thread counts; judged by ``make signoff FINAL=6_final`` in a clean clone
+     - finish (6_final), SIGNOFF OPEN, open slack, recorded
+     - -20.2
+     - -109
+     - +0.07 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass; IR drop 1.27% and 1.26%
+     - 14165 um2, 59%
 
 Records:
 
@@ -281,11 +290,15 @@ Records:
 - layer_adjustments_route.rst: the detailed route with global route's layer
   adjustments and the port path rule (commit 478e135), the repeat of its
   front end from an empty folder, the recorded sign-off of its 6_final (the
-  design of record), and its ECO stage; layout_adjusted.png is the routed
-  layout of that 6_final.
+  design of record until the rebuild), and its ECO stage; layout_adjusted.png
+  is the routed layout of that 6_final.
+- rebuild_release.rst: the build of commit f87531d from an empty folder,
+  the release run on its 6_final (the design of record) and its ECO stage;
+  layout_release.png is the routed layout of that 6_final.
 
-stage_table_adjusted.txt is the stage table of commit 478e135's 6_final, the
-design of record, as ``make views VIEWS_ONLY=1 FINAL=6_final`` wrote it
+stage_table_release.txt is the stage table of the design of record, as the
+release run on 6_final at commit f87531d wrote it (runs/rebuild_release.rst).
+stage_table_adjusted.txt is the stage table of commit 478e135's 6_final as ``make views VIEWS_ONLY=1 FINAL=6_final`` wrote it
 (scripts/stage_table.tcl). stage_table_eco.txt is the stage table of 7_eco as ``make views
 VIEWS_ONLY=1`` wrote it at commit ea1e9f7 (scripts/stage_table.tcl).
 

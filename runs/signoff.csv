@@ -6,11 +6,11 @@ rtu,core_area_um2,23830
 rtu,die_area_um2,24520.1
 rtu,excepted_endpoints,11600
 rtu,exceptions,21
-rtu,hold_slack_ns,-0.000274
+rtu,hold_slack_ns,6.8e-05
 rtu,max_delays_ns,0.889
 rtu,period_ns,0.889
-rtu,power_mw,51.7385
-rtu,setup_slack_ns,-0.019542
+rtu,power_mw,51.7416
+rtu,setup_slack_ns,-0.020159
 rtu,synth_cells,47305
 rtu,timed_endpoints,31024
-rtu,wire_length_um,519039
+rtu,wire_length_um,519101
