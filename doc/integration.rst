@@ -80,8 +80,9 @@ Every pin is 0.192 um deep at the die edge. The bits of a group alternate
 between two layers, M5 and M7 on the north and south edges and M4 and M6 on
 the west and east edges, so each layer carries a pin every 0.192 um. The two
 layers snap to their own tracks, so two neighbours can stand in either order
-(seen in the APB group). The extents below are from the abstract of the second
-build. The pin script is the same on the second floorplan.
+(seen in the APB group). The extents below, pin centres along each edge,
+were read from the abstract that the release run wrote for the design of
+record.
 
 .. list-table::
    :header-rows: 1
