@@ -292,7 +292,7 @@ sign-off run and in its ECO stage (run record "Committed flow routed").
      - The ECO's detailed route stops with DRT-1231 on a pin of a net that the ECO did not touch, three times in a row on three nets, after 3 to 40 minutes each. Destroying only that net's wires and routing again does not converge.
      - high
      - Before routing, the ECO also destroys the wires of every signal net on a pin within 0.3 um of a cell that it placed or moved (flow/eco_neighbours.tcl), on the assumption, not shown, that such a cell takes the access that the route stage chose for a pin beside it. On a stop it destroys the named pins' nets' wires and routes again, twice at most, and then routes every net again along its guides; a stop after that ends the stage. The earlier fix, the full reroute at the first stop, ran on the routed 6_final of commit 478e135: the incremental route stopped on the same pin as before (u_pass/pass_out_data[175]/SE), and the full reroute was cut off by the end of the working session (run record "Layer adjustments routed").
-     - not run with the neighbour nets; the cause of the stop is not known
+     - the release run's ECO (commit f87531d): 1,263 neighbour nets lost their wires, and the incremental route ran to its end with no DRT-1231 in 1 h 32 min (run record "Rebuild from an empty folder"); that ECO placed other cells than the two that stopped, so the cause of the stop is still not shown
    * - H3
      - 41 scan-enable pins of transpose entries exceed the 320 ps slew limit at SS (up to 383 ps) on the routed database, while global route's repair left none. The routed wires of the scan-enable tree load its buffers more than global route's estimate; the nets were not studied further.
      - medium
@@ -318,4 +318,4 @@ sign-off run (run record "Layer adjustments routed").
      - Hold at FF misses by 0.27, 0.23 and 0.06 ps on three scan hops (SI pins of ``u_col/coef_abs[54]``, a clone of ``u_transpose/column_index[1]`` and ``u_transpose/places[3].entries[7].value[11]``). The tree stage and global route repair hold to 10 ps above the 8 ps uncertainty on estimated parasitics, and detailed routing used up the 10 ps on these three.
      - low
      - The ECO repairs hold on the extracted parasitics to the same margin (+10.0 ps at FF on its estimates, 95 hold buffers). A larger margin before routing was not tried, since every hold buffer before routing costs area and routing, and the 5,601 scan hops would take most of them.
-     - the ECO stage's figures before and after its repair; sign-off of the ECO's database not run
+     - the release run: 6_final of commit f87531d met hold at FF by 0.07 ps, and its 7_eco by 8.9 ps at sign-off (run record "Rebuild from an empty folder")

@@ -11,10 +11,11 @@ gives what a top level needs in order to place, connect, time, power and test
 the block.
 
 The block is not signed off. The open items are listed at the end. Every
-figure below names the run that made it. The design of record is 6_final of
-commit f87531d, built from an empty folder and judged by ``make signoff
-FINAL=6_final`` (run record "Rebuild from an empty folder"), and its views
-and figures are given here.
+figure below names the run that made it. The design of record is 7_eco of
+release 1.0 (commit f87531d): the ECO stage on the 6_final built from an
+empty folder, judged by the release run, ``make signoff`` in a clean clone
+of that commit (run record "Rebuild from an empty folder"). Its views and
+figures are given here.
 
 .. list-table::
    :header-rows: 1
@@ -22,18 +23,18 @@ and figures are given here.
    * - Run
      - Run record
      - Database
-   * - release run on 6_final
+   * - release run
      - Rebuild from an empty folder
-     - 6_final of commit f87531d (RTL 12f72e2); views, sign-off (``signoff run --record``), stage table, clock tree and scan shift all from ``make signoff FINAL=6_final`` at that commit
+     - 7_eco of commit f87531d (RTL 12f72e2); views, sign-off (``signoff run --record``), stage table, clock tree and scan shift all from ``make signoff`` at that commit
 
 Views
 -----
 
 ``make views`` writes every view into build/views/ from the final database
 (7_eco, or 6_final with ``FINAL=6_final``). The views at hand were written
-from 6_final by the release run. Their stand-alone constraints, read back in
+from 7_eco by the release run. Their stand-alone constraints, read back in
 a fresh session, time exactly as the committed ones at SS (func: setup WNS
--20.2 ps, TNS -109.0 ps, 18 endpoints failing, hold WNS 15.7 ps; shift: no
+-6.4 ps, TNS -26.3 ps, 9 endpoints failing, hold WNS 20.5 ps; shift: no
 failing endpoint, hold WNS 38.3 ps), and the abstract passes
 scripts/check_lef.py.
 
@@ -239,58 +240,59 @@ as the budgets count it. The spread is the latest register less the earliest.
    * - ``core_clk``
      - SS
      - 5543
-     - 380.7
-     - 351.5
-     - 447.0
-     - 95.5
+     - 381.2
+     - 351.9
+     - 447.2
+     - 95.3
      - release run, clock_tree
    * - ``core_clk``
      - TT
      - 5543
-     - 286.9
-     - 261.8
-     - 335.9
-     - 74.1
+     - 287.3
+     - 262.1
+     - 336.1
+     - 74.0
      - release run, clock_tree
    * - ``core_clk``
      - FF
      - 5543
-     - 233.4
-     - 211.2
-     - 272.6
+     - 233.8
+     - 211.4
+     - 272.8
      - 61.4
      - release run, clock_tree
    * - ``apb_clk``
      - SS
      - 63
      - 197.2
-     - 187.2
-     - 203.5
-     - 16.3
+     - 187.7
+     - 203.6
+     - 15.9
      - release run, clock_tree
    * - ``apb_clk``
      - FF
      - 63
-     - 113.4
-     - 107.1
-     - 118.1
-     - 11.0
+     - 113.3
+     - 107.3
+     - 118.0
+     - 10.7
      - release run, clock_tree
 
-The 1,261 ``core_clk`` registers on port paths lie from -24.9 to +28.2 ps
-around the mean at SS, -19.5 to +24.4 ps at TT and -16.0 to +21.8 ps at FF,
-against a bar of 44.4 ps. The worst of them is ``u_col/second_sum[58]``, the
-first flop of scan chain 10. The 54 ``apb_clk`` port registers lie within
-10.0 ps of their mean. Clock-pin slew at TT is at most 58.7 ps, at
-``u_pass/pass_out_valid``, whose clock pin lies 81.5 um from its leaf buffer
-(the ECO stage drives it through a buffer of its own; 6_final does not), and
-64.2 ps at an SRAM clock pin at SS, which the 60 ps limit does not cover.
+The 1,261 ``core_clk`` registers on port paths lie from -24.8 to +31.1 ps
+around the mean at SS, -19.5 to +24.8 ps at TT and -16.0 to +22.1 ps at FF,
+against a bar of 44.4 ps. The worst of them at SS is
+``u_pass/pass_out_valid``, whose clock pin, 81.5 um from its leaf buffer,
+the ECO drives through a buffer of its own; at TT and FF it is
+``u_col/second_sum[58]``, the first flop of scan chain 10. The 54
+``apb_clk`` port registers lie within 9.5 ps of their mean. Clock-pin slew
+at TT is at most 56.9 ps at registers (``u_col/coef_tag[6]``), and 64.2 ps
+at an SRAM clock pin at SS, which the 60 ps limit does not cover.
 
 The SRAM clock pins are hung on the ungated ``core_clk`` tree ahead of the
 registers' mean, which the macros' 50 ps of hold needs. The flow aims at 60
 to 110 ps at FF on the tree stage's estimates. In the design of record the
-four SRAMs are 79.8 to 95.0 ps ahead at FF, 95.1 to 111.0 ps at TT and 122.0
-to 142.8 ps at SS (``u_sram_s0_b0`` the latest of them), all within the
+four SRAMs are 80.0 to 94.9 ps ahead at FF, 95.2 to 111.0 ps at TT and 122.1
+to 143.0 ps at SS (``u_sram_s0_b0`` the latest of them), all within the
 flow's window at FF. Setup on their address and write data paths is met.
 
 Slack
@@ -308,27 +310,26 @@ OCV (release run, ``signoff run``, slack):
      - Hold (ps)
    * - func
      - SS
-     - -20.2 (open)
-     - +15.7
+     - -6.4 (open)
+     - +20.5
    * - func
      - TT
      - +128.6
-     - +6.4
+     - +14.7
    * - func
      - FF
-     - +187.8
-     - +0.07
+     - +187.7
+     - +8.9
    * - shift
      - SS, TT, FF
-     - at least +4,789.3
-     - +15.7, +6.4, +0.07
+     - at least +4,789.2
+     - +20.5, +14.7, +8.9
 
 Hold is repaired to 10 ps above the uncertainty up to global route (15 ps
 on the first floorplan), because a block's hold reads 4 to 6 ps worse in
 flat timing at the top than alone. Detailed routing takes most of that back
-on a few scan hops: the design of record keeps 0.07 ps at FF, so a top that
-times flat should expect hold misses of a few ps on scan hops inside the
-block until the ECO stage's hold repair is in the design of record. A top that times flat reads ``rtu.v`` and links it, and reads
+on a few scan hops (6_final kept 0.07 ps at FF), and the ECO repairs it
+again on the routed parasitics: the design of record keeps 8.9 ps at FF. A top that times flat reads ``rtu.v`` and links it, and reads
 ``rtu.spef`` with ``-path`` set to the block's instance.
 
 Pass-through bus
@@ -449,9 +450,9 @@ rests on the fakeram Liberty:
    * - Part
      - Power (mW)
    * - total
-     - 51.7
+     - 51.8
    * - internal
-     - 34.3
+     - 34.4
    * - switching
      - 16.7
    * - leakage
@@ -506,9 +507,9 @@ This miss of the release run's sign-off stands in signoff/pending.
      - Figure (design of record)
      - Where it stands
    * - setup at SS
-     - -20.2 ps on 18 of 18,040 endpoints (TNS -109 ps), row pass into the transpose buffer
-     - the clock takes about 46 ps of the worst path (README, Open items); the ECO stage repairs it on the routed parasitics, and its result replaces 6_final only where no figure ends worse (run record "Rebuild from an empty folder")
+     - -6.4 ps on 9 of 18,040 endpoints (TNS -26.3 ps), row pass into the transpose buffer
+     - the clock takes about 47 ps of these paths (README, Open items); the ECO's repair met it on its own estimates (+1.8 ps), and routing the changed nets took 8.2 ps back (run record "Rebuild from an empty folder")
 
-Beyond it, hold at FF is met by 0.07 ps only (Slack above), and the
-``u_pass/pass_out_valid`` clock pin, at 58.7 ps of slew at TT, is 1.3 ps
-under the 60 ps limit.
+Beyond it, the ``u_pass/pass_out_valid`` port path register lies 31.1 ps
+after the mean at SS against the 44.4 ps bar, and the SRAM clock pins reach
+64.2 ps of slew at SS, which the 60 ps limit (judged at TT) does not cover.

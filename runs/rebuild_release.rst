@@ -60,13 +60,14 @@ Setup at SS came out 0.7 ps worse than that route's 6_final (-20.2 ps
 against -19.5 ps, TNS -109 ps against -85 ps), and hold at FF 0.4 ps better
 (+0.1 ps against -0.3 ps), on the flow's own report.
 
-Release run on 6_final
-----------------------
+Sign-off run on 6_final
+-----------------------
 
 ``make signoff FINAL=6_final SIGNOFF_ARGS="--record -j 4"`` ran in a clean
 clone of commit f87531d whose build folder held only a link to the flow
 folder of the build above, so that every stage was kept and the views,
-checks and sign-off were written afresh. Its summary:
+checks and sign-off were written afresh. Its ``--record`` wrote the clone's
+runs/signoff.csv, which the release run below superseded. Its summary:
 
 .. code-block:: text
 
@@ -143,6 +144,89 @@ Its incremental detailed route did not stop with DRT-1231: the first pass
 ran to its end (5,367 violations, 20 min 16 s), where the routes of commits
 dddda46 and 478e135 had stopped within 3 to 40 minutes. Whether the
 neighbour nets are the reason is not shown, since this ECO placed other
-cells than those did. The passes then went on: 1,037 violations after the
-second (20 min 28 s) and 843 after the third (15 min 50 s), far slower than
-the route stage's passes fell (14,567, 2,380, 1,512, 176).
+cells than those did. The passes then went on:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.     Number of violations = 5367    00:20:16
+   [INFO DRT-0195] Start 1st optimization iteration.     Number of violations = 1037    00:20:28
+   [INFO DRT-0195] Start 2nd optimization iteration.     Number of violations = 843     00:15:50
+   [INFO DRT-0195] Start 3rd optimization iteration.     Number of violations = 36      00:18:59
+   [INFO DRT-0195] Start 4th guides tiles iteration.     Number of violations = 4       00:08:43
+   [INFO DRT-0195] Start 5th guides tiles iteration.     Number of violations = 4       00:00:00
+   [INFO DRT-0195] Start 6th stubborn tiles iteration.   Number of violations = 0       00:07:27
+   [INFO DRT-0267] cpu time = 10:37:58, elapsed time = 01:31:47, memory = 29044.82 (MB), peak = 34193.51 (MB)
+   eco: detailed route attempt 1 done in 5640 s
+
+The incremental route of 1,487 nets took as long as the route stage's
+route of all 57,460 (1 h 32 min against 1 h 33 min), with a higher peak
+(34.2 GB against 31.8 GB): each pass walks the whole die whatever the
+number of nets without wires, and the first pass left 5,367 violations
+where new and kept wires meet. So the ECO is no cheaper than a route stage
+on this block, though it no longer routes every net again. The stage then
+judged the routed result on its own extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0977] figure                         before          after
+   [INFO FLW-0978] setup WNS at SS (ps)            -20.2           -6.4
+   [INFO FLW-0978] setup TNS at SS (ps)           -109.0          -26.3
+   [INFO FLW-0978] hold WNS at SS (ps)              15.7           20.5
+   [INFO FLW-0978] hold WNS at FF (ps)               0.1            8.9
+   [INFO FLW-0978] slew misses at SS                   0              0
+   [INFO FLW-0978] slew misses at FF                   0              0
+   [INFO FLW-0978] capacitance misses at SS            0              0
+   [INFO FLW-0978] capacitance misses at FF            0              0
+   [INFO FLW-0978] router violations                   0              0
+
+No figure ended worse, so the stage wrote 7_eco. Routing the changed nets
+cost 8.2 ps of setup at SS (from +1.8 ps on the repair's estimates to
+-6.4 ps) and 1.1 ps of hold at FF (from +10.0 ps to +8.9 ps). This is the first ECO of the committed flow to write a 7_eco.
+
+Release run
+-----------
+
+The same ``make signoff`` went on from the ECO to the views, the sign-off
+command and the project checks, on 7_eco:
+
+.. code-block:: text
+
+   commit f87531d, results .../build/flow/results/asap7/rtu/base
+   PASS  flow          build/signoff_checks/flow.log
+   PASS  views         build/signoff_checks/views.log
+   FAIL  signoff       SIGNOFF OPEN rtu (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record (exit status 0)
+   PASS  floorplan     build/signoff_checks/floorplan.log
+   PASS  stage_table   build/signoff_checks/stage_table.log
+   PASS  fanout        build/signoff_checks/fanout.log
+   PASS  clock_tree    build/signoff_checks/clock_tree.log
+   PASS  scan_shift    build/signoff_checks/scan_shift.log
+   PASS  vt_mix        build/signoff_checks/vt_mix.log
+   PASS  clock_gating  build/signoff_checks/clock_gating.log
+   PASS  reset_x       build/signoff_checks/reset_x.log
+   PASS  lanes4        build/signoff_checks/lanes4.log
+   SIGN-OFF SUMMARY FAIL (1 of 12 steps failed)
+
+   fail  setup/func/SS: -0.006428 ns (at least 0), u_row/partial[602]$_DFF_P_/QN to u_transpose/places[7].entries[3].value[15]$_DFF_P_/D; 9 of 18040 endpoints miss, by 0.02627 ns in all
+
+This run is release 1.0, and its 7_eco the design of record; its
+``--record`` wrote runs/signoff.csv. Against the 6_final run above:
+
+- setup at SS -6.4 ps on 9 endpoints (TNS -26.3 ps) against -20.2 ps on 18
+  (TNS -109 ps); TT +128.6 ps, FF +187.7 ps;
+- hold +20.5 ps at SS, +14.7 ps at TT and +8.9 ps at FF, against +15.7,
+  +6.4 and +0.07 ps;
+- 57,381 placed cells and 7,887.6 um2 of cells (+117 and +9.8 um2), wire
+  519,220 um with 595,046 vias, router and DRC violations 0;
+- power 51.77 mW at TT (internal 34.37, switching 16.71, leakage 0.70,
+  clock network 8.57, SRAMs 12.77), IR drop 1.269% (8.88 mV) on VDD and
+  1.255% (8.79 mV) on VSS;
+- clocks: TT clock-pin slew at most 56.9 ps at registers (58.7 ps in
+  6_final, at u_pass/pass_out_valid, which the ECO's clock pin buffer now
+  drives), port path registers -24.8 to +31.1 ps around the mean at SS;
+- stage table (runs/stage_table_release.txt): seven stages, 724 to 824 ps,
+  none under the floor, stages 3 and 4 at -6 and -1 ps of setup slack;
+- scan shift through all 12 chains of the routed netlist, 78 s.
+
+The views, sign-off and checks after the ECO took 26 minutes. From an empty
+folder the whole release took about 4 h 40 min on this machine: front end
+47 min, route and finish 1 h 42 min, ECO 1 h 46 min, the rest 26 min.

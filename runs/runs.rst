@@ -243,15 +243,24 @@ hold is the worse of SS and FF.
      - 0
      - not routed
      - not read
-   * - rebuild from an empty folder (runs/rebuild_release.rst), the design of record
+   * - rebuild from an empty folder (runs/rebuild_release.rst)
      - f87531d, empty build folder, Makefile thread counts; judged by ``make signoff FINAL=6_final`` in a clean clone
-     - finish (6_final), SIGNOFF OPEN, open slack, recorded
+     - finish (6_final), SIGNOFF OPEN, open slack
      - -20.2
      - -109
      - +0.07 ps at FF
      - 0
      - 0 router violations; DRC and LVS pass; IR drop 1.27% and 1.26%
      - 14165 um2, 59%
+   * - release 1.0: its ECO stage and ``make signoff`` (runs/rebuild_release.rst), the design of record
+     - f87531d, clean clone on the rebuild's flow folder
+     - ECO (7_eco), SIGNOFF OPEN, open slack, recorded
+     - -6.4
+     - -26.3
+     - +8.9 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass; IR drop 1.27% and 1.26%
+     - 7888 um2 of cells, 59.5%
 
 Records:
 
@@ -293,11 +302,13 @@ Records:
   design of record until the rebuild), and its ECO stage; layout_adjusted.png
   is the routed layout of that 6_final.
 - rebuild_release.rst: the build of commit f87531d from an empty folder,
-  the release run on its 6_final (the design of record) and its ECO stage;
-  layout_release.png is the routed layout of that 6_final.
+  ``make signoff FINAL=6_final`` on its 6_final, its ECO stage and the
+  release run on the ECO's 7_eco (the design of record);
+  layout_release.png is the routed layout of that 6_final and
+  layout_release_eco.png that of 7_eco.
 
-stage_table_release.txt is the stage table of the design of record, as the
-release run on 6_final at commit f87531d wrote it (runs/rebuild_release.rst).
+stage_table_release.txt is the stage table of the design of record, 7_eco,
+as the release run at commit f87531d wrote it (runs/rebuild_release.rst).
 stage_table_adjusted.txt is the stage table of commit 478e135's 6_final as ``make views VIEWS_ONLY=1 FINAL=6_final`` wrote it
 (scripts/stage_table.tcl). stage_table_eco.txt is the stage table of 7_eco as ``make views
 VIEWS_ONLY=1`` wrote it at commit ea1e9f7 (scripts/stage_table.tcl).
