@@ -309,6 +309,7 @@ Records:
 
 stage_table_release.txt is the stage table of the design of record, 7_eco,
 as the release run at commit f87531d wrote it (runs/rebuild_release.rst).
+clones_release.txt is an excerpt of that run's clone report.
 stage_table_adjusted.txt is the stage table of commit 478e135's 6_final as ``make views VIEWS_ONLY=1 FINAL=6_final`` wrote it
 (scripts/stage_table.tcl). stage_table_eco.txt is the stage table of 7_eco as ``make views
 VIEWS_ONLY=1`` wrote it at commit ea1e9f7 (scripts/stage_table.tcl).
