@@ -374,10 +374,12 @@ given in the interface note (Shortite-RTU interface, section Resets). In short:
   completed. After an APB reset the next access completes normally.
 
 These outcomes need the ``apb_clk`` period to be at least twice the
-``core_clk`` period (5.6 times at 5 ns and 889 ps). An APB reset and a core
-reset that both come within a few cycles of the core's reset flag being
-dropped can still let one access end with an error and take effect (Design
-review, section Found during verification, V1). In ``scan_mode`` the
+``core_clk`` period (5.6 times at 5 ns and 889 ps), and a reset timing rule
+at the top: no core reset may start (``core_rst_n`` falling) within five
+``apb_clk`` periods after ``apb_rst_n`` rises, 25 ns at the specification's
+clocks (Shortite-RTU interface, section Resets). Outside that rule an
+access can end with an error and still take effect (Design review, section
+Found during verification, V1). In ``scan_mode`` the
 synchronizers are bypassed, so the tester holds both resets released through
 shift.
 
