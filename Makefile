@@ -44,6 +44,7 @@ ROUTE_IN       := $(COMMON) flow/route.mk
 FINISH_IN      := $(COMMON) flow/finish.mk flow/final_corners.tcl flow/corner_report.tcl
 ECO_IN         := $(COMMON) flow/cts.mk flow/finish.mk flow/eco.tcl flow/eco_neighbours.tcl flow/eco_extract.tcl flow/supplies.tcl flow/hold_mend.tcl \
 	flow/corner_report.tcl
+SWAP_IN        := $(COMMON) flow/cts.mk flow/finish.mk flow/swap.tcl flow/eco_extract.tcl
 SYNTH_OUT      := 1_2_yosys.v 1_synth.odb
 FLOORPLAN_OUT  := 2_floorplan.odb 2_floorplan.sdc
 PLACE_OUT      := 3_place.odb 3_place.sdc
@@ -52,6 +53,7 @@ GRT_OUT        := 5_1_grt.odb 5_1_grt.sdc
 ROUTE_OUT      := 5_route.odb 5_route.sdc
 FINISH_OUT     := 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds
 ECO_OUT        := 7_eco.odb 7_eco.def 7_eco.v 7_eco.spef 7_eco.gds
+SWAP_OUT       := 8_swap.odb 8_swap.def 8_swap.v 8_swap.spef 8_swap.gds
 
 # From the tree on, ORFS writes the constraints back with every reference pin
 # that at_mean_arrival chose. Each stage instead gets the committed file with
@@ -101,9 +103,9 @@ place: floorplan
 # routed design rather than with the threads. Placement keeps the count that
 # CI uses.
 cts grt: private CORES := 10
-route finish eco: private CORES := 14
+route finish eco swap: private CORES := 14
 
-.PHONY: cts grt route finish eco
+.PHONY: cts grt route finish eco swap
 cts: place
 	$(call stage,cts,$(CTS_IN),$(PLACE_OUT),$(CTS_OUT),do-cts,,$(call built_sdc,4_cts.sdc))
 
@@ -125,15 +127,25 @@ ECO_RUN := do-klayout_tech do-klayout run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_
 eco: finish
 	$(call stage,eco,$(ECO_IN),$(FINISH_OUT),$(ECO_OUT),$(ECO_RUN),rm -f $(addprefix $(RESULTS)/,$(ECO_OUT)))
 
+# THRESHOLD SWAP
+# The routed ECO database's last setup misses are mended by swapping cells
+# between threshold voltages, which keeps every footprint and so every wire
+# (flow/swap.tcl). Like the ECO, the stage removes its views first and
+# writes them only when no judged figure ends worse than in 7_eco.
+SWAP_RUN := do-klayout_tech do-klayout run RUN_SCRIPT=$(CURDIR)/flow/swap.tcl RUN_LOG_NAME_STEM=8_swap
+swap: eco
+	$(call stage,swap,$(SWAP_IN),$(ECO_OUT),$(SWAP_OUT),$(SWAP_RUN),rm -f $(addprefix $(RESULTS)/,$(SWAP_OUT)))
+
 # HAND-OFF VIEWS
-# Every view is taken afresh from the results of the ECO stage, the last one,
+# Every view is taken afresh from the results of the threshold swap, the last stage,
 # whenever it is asked for, because file dates in build/ mean nothing.
 VIEWS    := $(CURDIR)/build/views
 # FINAL names the database that the views, the picture and the clock tree
-# check read: the ECO stage's by default, or 6_final (make views FINAL=6_final)
-# to take the routed design as it stood before the ECO.
-FINAL       ?= 7_eco
-FINAL_STAGE := $(if $(filter 6_final,$(FINAL)),finish,eco)
+# check read: the threshold swap's by default, 7_eco to take the ECO's, or
+# 6_final (make views FINAL=6_final) to take the routed design as it stood
+# before the ECO.
+FINAL       ?= 8_swap
+FINAL_STAGE := $(if $(filter 6_final,$(FINAL)),finish,$(if $(filter 7_eco,$(FINAL)),eco,swap))
 # VIEWS_ONLY=1 takes the final database from RESULTS and the clone list from
 # REPORTS as they stand and runs no stage of the flow, so that a copied
 # database can be judged (make views VIEWS_ONLY=1 RESULTS=... REPORTS=...).

@@ -6,7 +6,7 @@ results=build/flow/results/asap7/rtu/base
 summary=build/signoff_summary.txt
 config=signoff/rtu.toml
 signoff_args=""
-final=7_eco
+final=8_swap
 build=1
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -59,7 +59,7 @@ git diff --quiet HEAD 2>/dev/null || commit="$commit with local changes"
 echo "commit $commit, results $results" | tee -a "$summary"
 
 # BUILD
-# make eco rebuilds every stage whose inputs differ from its stamp, which
+# make swap rebuilds every stage whose inputs differ from its stamp, which
 # in a clean checkout is every stage. The views need its results.
 final_files=($final.odb $final.gds $final.v $final.spef)
 view_files=(rtu.gds rtu.lef rtu_ss.lib rtu_ff.lib rtu.v rtu.spef rtu_func.sdc rtu_shift.sdc
@@ -72,7 +72,8 @@ have_files() {
   done
 }
 build_flow() {
-  local stage=eco
+  local stage=swap
+  [ "$final" = 7_eco ] && stage=eco
   [ "$final" = 6_final ] && stage=finish
   make --no-print-directory "$stage" && have_files "$results" "${final_files[@]}"
 }

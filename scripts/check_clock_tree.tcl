@@ -12,7 +12,7 @@ foreach {name value} [list \
   }
 }
 if {![info exists ::env(CLOCK_TREE_ODB)]} {
-  set ::env(CLOCK_TREE_ODB) $::env(RESULTS_DIR)/7_eco.odb
+  set ::env(CLOCK_TREE_ODB) $::env(RESULTS_DIR)/8_swap.odb
 }
 if {![info exists ::env(CLOCK_TREE_SPEF)]} {
   set ::env(CLOCK_TREE_SPEF) [file rootname $::env(CLOCK_TREE_ODB)].spef

@@ -1,10 +1,11 @@
 include = "signoff/rtu.limits.toml"
 design = "design.json"
 
-# The ECO stage's views are the final ones. "-D final=6_final" judges the
-# routed design as it was before the ECO.
+# The threshold swap's views are the final ones. "-D final=7_eco" judges the
+# ECO stage's database, and "-D final=6_final" the routed design as it was
+# before the ECO.
 [vars]
-final = "7_eco"
+final = "8_swap"
 
 [files]
 synth = "build/flow/results/asap7/rtu/base/1_2_yosys.v"
