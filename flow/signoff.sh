@@ -8,6 +8,7 @@ config=signoff/rtu.toml
 signoff_args=""
 final=8_swap
 build=1
+judge=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --results)      results=$2; shift 2 ;;
@@ -16,9 +17,39 @@ while [ $# -gt 0 ]; do
     --config)       config=$2; shift 2 ;;
     --signoff-args) signoff_args=$2; shift 2 ;;
     --checks-only)  build=0; shift ;;
+    --judge)        judge=$2; shift 2 ;;
     *)              echo "signoff: FAIL (unknown argument $1)"; exit 2 ;;
   esac
 done
+
+# VERDICT
+# The verdict is the sign-off command's last SIGNOFF line. Only one that
+# starts with "SIGNOFF PASS", from a run that exited with 0, passes; the line
+# goes on with the level and the counts ("SIGNOFF PASS rtu: 28 passed; ...").
+# --judge LOG judges a saved log of a run that exited with 0 and nothing else.
+judge_verdict() {
+  local log=$1 status=$2 verdict
+  verdict=$(grep -E '^SIGNOFF [A-Z]+' "$log" | tail -n 1)
+  if [ -z "$verdict" ]; then
+    echo "no verdict line, exit status $status ($log)"
+    return 1
+  fi
+  if [ "$status" -eq 0 ] && [[ $verdict =~ ^SIGNOFF\ PASS(\ |$) ]]; then
+    echo "$verdict"
+    return 0
+  fi
+  echo "$verdict (exit status $status)"
+  return 1
+}
+if [ -n "$judge" ]; then
+  [ -r "$judge" ] || { echo "signoff: FAIL (no log $judge)"; exit 1; }
+  if text=$(judge_verdict "$judge" 0); then
+    echo "PASS  signoff       $text"
+    exit 0
+  fi
+  echo "FAIL  signoff       $text"
+  exit 1
+fi
 
 reports=${results/\/results\//\/reports\/}
 checks=build/signoff_checks
@@ -101,13 +132,10 @@ signoff_log=$checks/signoff.log
 echo "=== signoff: signoff run $config -D final=$final $signoff_args"
 signoff run "$config" -D final="$final" $signoff_args 2>&1 | tee "$signoff_log"
 signoff_status=${PIPESTATUS[0]}
-verdict=$(grep -E '^SIGNOFF [A-Z]+' "$signoff_log" | tail -n 1)
-if [ -z "$verdict" ]; then
-  record FAIL signoff "no verdict line, exit status $signoff_status ($signoff_log)"
-elif [ "$signoff_status" -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]; then
-  record PASS signoff "$verdict"
+if text=$(judge_verdict "$signoff_log" "$signoff_status"); then
+  record PASS signoff "$text"
 else
-  record FAIL signoff "$verdict (exit status $signoff_status)"
+  record FAIL signoff "$text"
 fi
 
 # OWN CHECKS
