@@ -189,7 +189,7 @@ will show each fix.
      - Setup at SS misses by 38.3 ps on 85 of 18,025 endpoints, worst from the row pass (``u_row/partial[322]``) into the transpose buffer. On that path the launching branch arrives 370 ps after the edge (late-derated) and the capturing one 319 ps (early-derated), because the two gated branches stand at different depths, so the tree takes 51 ps from a full stage.
      - high
      - Clock gates are moved to the centre of their registers before the tree, and after it each gated branch more than 8 ps early against the registers on the ungated tree at SS gets delay buffers ahead of its gate, timed again each round. If setup still misses with the sign-off parasitics, the stage is re-cut by the specification's rule.
-     - setup at SS in sign-off on the second floorplan; the gated branch means before and after in the clock tree stage's log (FLW-955)
+     - setup at SS in sign-off on the second floorplan; the gated branch means before and after in the clock tree stage's log (FLW-955); setup at SS was met only after the ECO and the threshold swap (K1)
    * - F2
      - The stage table fails on stages 1, 3 and 4 of seven at 798, 851 and 777 ps against 775 ps. That figure was a planning figure for skew and OCV, which setup at sign-off judges with propagated clocks. The specification's target is the 533 ps floor, and no stage is under it.
      - low
@@ -319,3 +319,32 @@ sign-off run (run record "Layer adjustments routed").
      - low
      - The ECO repairs hold on the extracted parasitics to the same margin (+10.0 ps at FF on its estimates, 95 hold buffers). A larger margin before routing was not tried, since every hold buffer before routing costs area and routing, and the 5,601 scan hops would take most of them.
      - the release run: 6_final of commit f87531d met hold at FF by 0.07 ps, and its 7_eco by 8.9 ps at sign-off (run record "Rebuild from an empty folder")
+
+Found in release 1.0's sign-off
+-------------------------------
+
+These faults were found in the sign-off of release 1.0's 7_eco (commit
+f87531d, run record "Rebuild from an empty folder") and in the first
+release run of the threshold swap (commit 0dfb18c, run record "Threshold
+swap on the routed database").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Setup at SS misses by 6.4 ps on 9 endpoints of 7_eco, worst from ``u_row/partial[602]`` into ``u_transpose/places[7].entries[3].value[15]``. Every cell between the registers is already SLVT, so the ECO's sizing had nothing left that kept its footprint, and its repair to +1.8 ps on estimates lost 8.2 ps to routing. The capturing registers and every clock buffer of both branches are LVT.
+     - high
+     - A threshold swap stage after the ECO (flow/swap.tcl, 8_swap): data cells one flavour faster, and clock cells at or below a clock gate with no port path register one flavour faster on the launching branch or slower on the capturing one, timed at SS, TT and FF on the routed parasitics, with hold, limit and clock slew guards. ASAP7's flavours share their footprints, so no wire changes. Five swaps: the root and one leaf buffer of ``u_row/stage_clock`` and three data cells.
+     - the release run of commit 6235e38: setup at SS +2.1 ps, hold unchanged, SIGNOFF PASS (run record "Threshold swap on the routed database")
+   * - K2
+     - flow/signoff.sh compared the sign-off command's last SIGNOFF line with "SIGNOFF PASS" as a whole, but the line goes on with the level and counts ("SIGNOFF PASS rtu: 28 passed; ..."), so the first passing run was recorded as a failed step. No run had passed before, so the comparison had only ever been seen to fail.
+     - medium
+     - The line must start with "SIGNOFF PASS" followed by a space or its end, from a run that exited with 0; ``--judge LOG`` applies the same function to a saved log.
+     - ``bash flow/signoff.sh --judge`` on the passing log (PASS), on release 1.0's SIGNOFF OPEN log, an empty file and a missing one (FAIL each); the release run of commit 6235e38
+

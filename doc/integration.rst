@@ -10,12 +10,15 @@ how it is built in the specification (Shortite-RTU specification). This note
 gives what a top level needs in order to place, connect, time, power and test
 the block.
 
-The block is not signed off. The open items are listed at the end. Every
-figure below names the run that made it. The design of record is 7_eco of
-release 1.0 (commit f87531d): the ECO stage on the 6_final built from an
-empty folder, judged by the release run, ``make signoff`` in a clean clone
-of that commit (run record "Rebuild from an empty folder"). Its views and
-figures are given here.
+The block is signed off: release 1.1 (commit 6235e38) ended in SIGNOFF
+PASS at the level ``rtu`` with every project check passing. The remaining
+weaknesses are listed at the end. Every figure below names the run that
+made it. The design of record is 8_swap of release 1.1: the ECO stage's
+7_eco of the 6_final built from an empty folder at commit f87531d, with
+five cells swapped between threshold voltages, judged by the release run,
+``make signoff`` in a clean clone of commit 6235e38 (run records "Rebuild
+from an empty folder" and "Threshold swap on the routed database"). Its
+views and figures are given here.
 
 .. list-table::
    :header-rows: 1
@@ -24,19 +27,18 @@ figures are given here.
      - Run record
      - Database
    * - release run
-     - Rebuild from an empty folder
-     - 7_eco of commit f87531d (RTL 12f72e2); views, sign-off (``signoff run --record``), stage table, clock tree and scan shift all from ``make signoff`` at that commit
+     - Threshold swap on the routed database
+     - 8_swap of commit 6235e38 (RTL 12f72e2; stages up to the ECO as built at commit f87531d, run record "Rebuild from an empty folder"); views, sign-off (``signoff run --record``), stage table, clock tree and scan shift all from ``make signoff`` at that commit
 
 Views
 -----
 
 ``make views`` writes every view into build/views/ from the final database
-(7_eco, or 6_final with ``FINAL=6_final``). The views at hand were written
-from 7_eco by the release run. Their stand-alone constraints, read back in
-a fresh session, time exactly as the committed ones at SS (func: setup WNS
--6.4 ps, TNS -26.3 ps, 9 endpoints failing, hold WNS 20.5 ps; shift: no
-failing endpoint, hold WNS 38.3 ps), and the abstract passes
-scripts/check_lef.py.
+(8_swap, or 7_eco and 6_final with ``FINAL``). The views at hand were
+written from 8_swap by the release run. Their stand-alone constraints, read
+back in a fresh session, time exactly as the committed ones at SS (func:
+setup WNS 2.1 ps, no failing endpoint, hold WNS 20.5 ps; shift: no failing
+endpoint, hold WNS 38.3 ps), and the abstract passes scripts/check_lef.py.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +242,7 @@ as the budgets count it. The spread is the latest register less the earliest.
    * - ``core_clk``
      - SS
      - 5543
-     - 381.2
+     - 380.6
      - 351.9
      - 447.2
      - 95.3
@@ -248,7 +250,7 @@ as the budgets count it. The spread is the latest register less the earliest.
    * - ``core_clk``
      - TT
      - 5543
-     - 287.3
+     - 287.0
      - 262.1
      - 336.1
      - 74.0
@@ -256,7 +258,7 @@ as the budgets count it. The spread is the latest register less the earliest.
    * - ``core_clk``
      - FF
      - 5543
-     - 233.8
+     - 233.7
      - 211.4
      - 272.8
      - 61.4
@@ -278,8 +280,8 @@ as the budgets count it. The spread is the latest register less the earliest.
      - 10.7
      - release run, clock_tree
 
-The 1,261 ``core_clk`` registers on port paths lie from -24.8 to +31.1 ps
-around the mean at SS, -19.5 to +24.8 ps at TT and -16.0 to +22.1 ps at FF,
+The 1,261 ``core_clk`` registers on port paths lie from -24.3 to +31.6 ps
+around the mean at SS, -19.2 to +25.1 ps at TT and -15.9 to +22.3 ps at FF,
 against a bar of 44.4 ps. The worst of them at SS is
 ``u_pass/pass_out_valid``, whose clock pin, 81.5 um from its leaf buffer,
 the ECO drives through a buffer of its own; at TT and FF it is
@@ -291,8 +293,8 @@ at an SRAM clock pin at SS, which the 60 ps limit does not cover.
 The SRAM clock pins are hung on the ungated ``core_clk`` tree ahead of the
 registers' mean, which the macros' 50 ps of hold needs. The flow aims at 60
 to 110 ps at FF on the tree stage's estimates. In the design of record the
-four SRAMs are 80.0 to 94.9 ps ahead at FF, 95.2 to 111.0 ps at TT and 122.1
-to 143.0 ps at SS (``u_sram_s0_b0`` the latest of them), all within the
+four SRAMs are 79.8 to 94.8 ps ahead at FF, 94.9 to 110.7 ps at TT and 121.5
+to 142.4 ps at SS (``u_sram_s0_b0`` the latest of them), all within the
 flow's window at FF. Setup on their address and write data paths is met.
 
 Slack
@@ -310,15 +312,15 @@ OCV (release run, ``signoff run``, slack):
      - Hold (ps)
    * - func
      - SS
-     - -6.4 (open)
+     - +2.1
      - +20.5
    * - func
      - TT
-     - +128.6
+     - +128.9
      - +14.7
    * - func
      - FF
-     - +187.7
+     - +187.8
      - +8.9
    * - shift
      - SS, TT, FF
@@ -329,7 +331,8 @@ Hold is repaired to 10 ps above the uncertainty up to global route (15 ps
 on the first floorplan), because a block's hold reads 4 to 6 ps worse in
 flat timing at the top than alone. Detailed routing takes most of that back
 on a few scan hops (6_final kept 0.07 ps at FF), and the ECO repairs it
-again on the routed parasitics: the design of record keeps 8.9 ps at FF. A top that times flat reads ``rtu.v`` and links it, and reads
+again on the routed parasitics: the design of record keeps 8.9 ps at FF.
+The threshold swap left hold unchanged at every corner. A top that times flat reads ``rtu.v`` and links it, and reads
 ``rtu.spef`` with ``-path`` set to the block's instance.
 
 Pass-through bus
@@ -497,10 +500,11 @@ no layout. Every figure that depends on it is an estimate.
 - Each SRAM is an empty cell in the layout, so DRC and LVS see nothing inside
   it, and routing around it rests on its LEF pins and obstruction.
 
-Open items
-----------
+Remaining weaknesses
+--------------------
 
-This miss of the release run's sign-off stands in signoff/pending.
+signoff/pending is empty. These margins are thin but met in the release
+run's sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -509,9 +513,12 @@ This miss of the release run's sign-off stands in signoff/pending.
      - Figure (design of record)
      - Where it stands
    * - setup at SS
-     - -6.4 ps on 9 of 18,040 endpoints (TNS -26.3 ps), row pass into the transpose buffer
-     - the clock takes about 47 ps of these paths (README, Open items); the ECO's repair met it on its own estimates (+1.8 ps), and routing the changed nets took 8.2 ps back (run record "Rebuild from an empty folder")
+     - +2.1 ps, the threshold swap's margin; stages 2 and 4 of the stage table at 2 ps
+     - the clock takes about 47 ps of the row pass into the transpose buffer (README, Open items); the ECO left -6.4 ps, and five threshold-voltage swaps closed it without a new route (run record "Threshold swap on the routed database")
+   * - hold at FF
+     - +8.9 ps
+     - the ECO's hold repair on the routed parasitics; detailed routing had left 0.07 ps (run record "Rebuild from an empty folder")
 
-Beyond it, the ``u_pass/pass_out_valid`` port path register lies 31.1 ps
+Beyond them, the ``u_pass/pass_out_valid`` port path register lies 31.6 ps
 after the mean at SS against the 44.4 ps bar, and the SRAM clock pins reach
 64.2 ps of slew at SS, which the 60 ps limit (judged at TT) does not cover.

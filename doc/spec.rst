@@ -406,6 +406,17 @@ Repair margins
   all again along their guides, at about the cost of the route stage. On
   commit dddda46 it stopped so three times on three nets when only each
   net's wires were destroyed (run record "Committed flow routed").
+- The threshold swap after the ECO (flow/swap.tcl) repairs setup at SS to
+  a margin of 2 ps on the routed parasitics, by swapping cells between
+  RVT, LVT and SLVT alone, which keeps every footprint and wire: cells of
+  the data path one flavour faster, and clock cells at or below a clock
+  gate with no port path register one flavour faster on the launching
+  branch or slower on the capturing one. Hold may not fall below the
+  lower of its value before the swap and the 10 ps margin at SS, TT or FF.
+  On release 1.0's 7_eco five swaps (two clock buffers of the row pass's
+  gated branch and three data cells) took setup at SS from -6.4 to
+  +2.1 ps with hold unchanged (run record "Threshold swap on the routed
+  database").
 - Global route reserves 45% of M2, 35% of M3, 25% of M4 and 15% of M5 to
   M7 (layer adjustments), where placement keeps the platform's flat 25%.
   Every cell pin is reached from M2, and the detailed router's first pass

@@ -223,7 +223,7 @@ This run is release 1.0, and its 7_eco the design of record; its
 - clocks: TT clock-pin slew at most 56.9 ps at registers (58.7 ps in
   6_final, at u_pass/pass_out_valid, which the ECO's clock pin buffer now
   drives), port path registers -24.8 to +31.1 ps around the mean at SS;
-- stage table (runs/stage_table_release.txt): seven stages, 724 to 824 ps,
+- stage table (runs/stage_table_release_eco.txt): seven stages, 724 to 824 ps,
   none under the floor, stages 3 and 4 at -6 and -1 ps of setup slack;
 - scan shift through all 12 chains of the routed netlist, 78 s.
 

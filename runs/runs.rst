@@ -252,11 +252,29 @@ hold is the worse of SS and FF.
      - 0
      - 0 router violations; DRC and LVS pass; IR drop 1.27% and 1.26%
      - 14165 um2, 59%
-   * - release 1.0: its ECO stage and ``make signoff`` (runs/rebuild_release.rst), the design of record
+   * - release 1.0: its ECO stage and ``make signoff`` (runs/rebuild_release.rst)
      - f87531d, clean clone on the rebuild's flow folder
      - ECO (7_eco), SIGNOFF OPEN, open slack, recorded
      - -6.4
      - -26.3
+     - +8.9 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass; IR drop 1.27% and 1.26%
+     - 7888 um2 of cells, 59.5%
+   * - threshold swap, first release run (runs/threshold_swap.rst)
+     - 0dfb18c, clean clone on the same flow folder
+     - swap (8_swap), SIGNOFF PASS; the wrapper misread the verdict line
+     - +2.1
+     - 0
+     - +8.9 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass; IR drop 1.27% and 1.26%
+     - 7888 um2 of cells, 59.5%
+   * - release 1.1: ``make signoff`` (runs/threshold_swap.rst), the design of record
+     - 6235e38, clean clone on the same flow folder
+     - swap (8_swap), SIGNOFF PASS, recorded
+     - +2.1
+     - 0
      - +8.9 ps at FF
      - 0
      - 0 router violations; DRC and LVS pass; IR drop 1.27% and 1.26%
@@ -306,10 +324,16 @@ Records:
   release run on the ECO's 7_eco (the design of record);
   layout_release.png is the routed layout of that 6_final and
   layout_release_eco.png that of 7_eco.
+- threshold_swap.rst: the paths that 7_eco missed, the threshold swap
+  stage, its run, its run on a bad input and the release runs of 8_swap
+  (the design of record); layout_release_swap.png is its layout.
 
-stage_table_release.txt is the stage table of the design of record, 7_eco,
-as the release run at commit f87531d wrote it (runs/rebuild_release.rst).
-clones_release.txt is an excerpt of that run's clone report.
+stage_table_release.txt is the stage table of the design of record,
+8_swap, as the release run at commit 6235e38 wrote it
+(runs/threshold_swap.rst); clones_release.txt is an excerpt of that run's
+clone report. stage_table_release_eco.txt and clones_release_eco.txt are
+the same two files of release 1.0's 7_eco, from its release run at commit
+f87531d (runs/rebuild_release.rst).
 stage_table_adjusted.txt is the stage table of commit 478e135's 6_final as ``make views VIEWS_ONLY=1 FINAL=6_final`` wrote it
 (scripts/stage_table.tcl). stage_table_eco.txt is the stage table of 7_eco as ``make views
 VIEWS_ONLY=1`` wrote it at commit ea1e9f7 (scripts/stage_table.tcl).

@@ -9,8 +9,8 @@ rtu,exceptions,21
 rtu,hold_slack_ns,0.008938
 rtu,max_delays_ns,0.889
 rtu,period_ns,0.889
-rtu,power_mw,51.7702
-rtu,setup_slack_ns,-0.006428
+rtu,power_mw,51.7824
+rtu,setup_slack_ns,0.002053
 rtu,synth_cells,47305
 rtu,timed_endpoints,31024
 rtu,wire_length_um,519220
