@@ -181,8 +181,9 @@ release 1.0 only the setup slack (-0.006428 to +0.002053 ns) and the power
 (51.7702 to 51.7824 mW) changed.
 
 The CI dry run of commit 0dfb18c (``.ci/run`` in a clean clone with an
-empty HOME) ran beside the first release run and passed its 10 steps in
-about 19 minutes.
+empty HOME) ran beside the second release run and passed its 10 steps in
+about 19 minutes; that of commit feaf134, which names release 1.1, passed
+them in 1,103 s.
 
 Cost
 ----
