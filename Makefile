@@ -45,6 +45,7 @@ FINISH_IN      := $(COMMON) flow/finish.mk flow/final_corners.tcl flow/corner_re
 ECO_IN         := $(COMMON) flow/cts.mk flow/finish.mk flow/eco.tcl flow/eco_neighbours.tcl flow/eco_extract.tcl flow/supplies.tcl flow/hold_mend.tcl \
 	flow/corner_report.tcl
 SWAP_IN        := $(COMMON) flow/cts.mk flow/finish.mk flow/swap.tcl flow/eco_extract.tcl
+ECO1_IN        := $(COMMON) flow/cts.mk flow/finish.mk flow/eco_extract.tcl $(sort $(wildcard flow/eco1*.tcl))
 SYNTH_OUT      := 1_2_yosys.v 1_synth.odb
 FLOORPLAN_OUT  := 2_floorplan.odb 2_floorplan.sdc
 PLACE_OUT      := 3_place.odb 3_place.sdc
@@ -54,6 +55,7 @@ ROUTE_OUT      := 5_route.odb 5_route.sdc
 FINISH_OUT     := 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds
 ECO_OUT        := 7_eco.odb 7_eco.def 7_eco.v 7_eco.spef 7_eco.gds
 SWAP_OUT       := 8_swap.odb 8_swap.def 8_swap.v 8_swap.spef 8_swap.gds
+ECO1_OUT       := 9_eco1.odb 9_eco1.def 9_eco1.v 9_eco1.spef 9_eco1.gds
 
 # From the tree on, ORFS writes the constraints back with every reference pin
 # that at_mean_arrival chose. Each stage instead gets the committed file with
@@ -104,6 +106,7 @@ place: floorplan
 # CI uses.
 cts grt: private CORES := 10
 route finish eco swap: private CORES := 14
+eco1: private CORES := 8
 
 .PHONY: cts grt route finish eco swap
 cts: place
@@ -136,6 +139,60 @@ SWAP_RUN := do-klayout_tech do-klayout run RUN_SCRIPT=$(CURDIR)/flow/swap.tcl RU
 swap: eco
 	$(call stage,swap,$(SWAP_IN),$(ECO_OUT),$(SWAP_OUT),$(SWAP_RUN),rm -f $(addprefix $(RESULTS)/,$(SWAP_OUT)))
 
+# ECO 1 SOURCES
+# The patched RTL and testbench are copies of rtl/ and tb/ with the patches
+# in eco/ applied, so the released sources stay as they are. The copy's
+# design.json names the copied files from the project's root, as the
+# sign-off command reads them. eco1-release-src applies the test patch
+# alone, so that the new testbench run can be judged on the released RTL.
+ECO1_DIR          := build/eco1
+ECO1_SRC          := $(ECO1_DIR)/src
+ECO1_RELEASE_SRC  := $(ECO1_DIR)/release_src
+ECO1_RTL_PATCH    := eco/eco1_rtl.patch
+ECO1_TEST_PATCH   := eco/eco1_test.patch
+
+# $(1) folder, $(2) patches
+define eco_sources
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	for patch in $(2); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch; done
+	sed -e 's#"\(rtl\|tb\)/#"$(1)/\1/#' design.json > $(1)/design.json
+	grep -q '"$(1)/rtl/rtu_apb.sv"' $(1)/design.json
+endef
+
+.PHONY: eco1-src eco1-release-src
+eco1-src:
+	$(call eco_sources,$(ECO1_SRC),$(ECO1_RTL_PATCH) $(ECO1_TEST_PATCH))
+
+eco1-release-src:
+	$(call eco_sources,$(ECO1_RELEASE_SRC),$(ECO1_TEST_PATCH))
+
+# ECO 1 SYNTHESIS
+# The patched RTL is synthesized by the flow's own synthesis step, in a work
+# folder of its own. Its netlist is what the equivalence check compares the
+# ECO database with.
+ECO1_WORK    := $(CURDIR)/$(ECO1_DIR)/flow
+ECO1_SYNTH_IN := $(SYNTH_IN) $(ECO1_RTL_PATCH)
+eco1-synth: private WORK := $(ECO1_WORK)
+eco1-synth: private RESULTS := $(ECO1_WORK)/results/asap7/rtu/base
+eco1-synth: private STAMPS := $(ECO1_WORK)/stamps
+eco1-synth: private ORFS_VERILOG := VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO1_SRC)/,$(RTL))"
+
+.PHONY: eco1-synth
+eco1-synth: eco1-src
+	$(call stage,eco1_synth,$(ECO1_SYNTH_IN),,1_2_yosys.v,$(ORFS_VERILOG) do-yosys-canonicalize do-yosys)
+
+# FUNCTIONAL ECO 1
+# Release 1.1 (8_swap) takes the patch in eco/ in its metal layers only: the
+# changed logic is mapped onto spare cells, and only the nets of the patch
+# are routed (flow/eco1.tcl). Like the other late stages, it removes its
+# views first and writes them only when its own checks pass.
+ECO1_RUN := do-klayout_tech do-klayout run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=9_eco1
+.PHONY: eco1
+eco1: swap
+	$(call stage,eco1,$(ECO1_IN),$(SWAP_OUT),$(ECO1_OUT),$(ECO1_RUN),rm -f $(addprefix $(RESULTS)/,$(ECO1_OUT)))
+
 # HAND-OFF VIEWS
 # Every view is taken afresh from the results of the threshold swap, the last stage,
 # whenever it is asked for, because file dates in build/ mean nothing.
@@ -143,9 +200,9 @@ VIEWS    := $(CURDIR)/build/views
 # FINAL names the database that the views, the picture and the clock tree
 # check read: the threshold swap's by default, 7_eco to take the ECO's, or
 # 6_final (make views FINAL=6_final) to take the routed design as it stood
-# before the ECO.
+# before the ECO. 9_eco1 takes functional ECO 1 (see eco1-views).
 FINAL       ?= 8_swap
-FINAL_STAGE := $(if $(filter 6_final,$(FINAL)),finish,$(if $(filter 7_eco,$(FINAL)),eco,swap))
+FINAL_STAGE := $(if $(filter 6_final,$(FINAL)),finish,$(if $(filter 7_eco,$(FINAL)),eco,$(if $(filter 9_eco1,$(FINAL)),eco1,swap)))
 # VIEWS_ONLY=1 takes the final database from RESULTS and the clone list from
 # REPORTS as they stand and runs no stage of the flow, so that a copied
 # database can be judged (make views VIEWS_ONLY=1 RESULTS=... REPORTS=...).
@@ -243,6 +300,16 @@ clones: $(FINAL_DEPS)
 	  VIEWS_CLONES=$(REPORTS)/clones.tsv VIEWS_OUT=$(VIEWS)/clones.txt \
 	  $(OPENROAD) flow/views_clones.tcl 2>&1 | tee $(VIEWS)/logs/clones.log
 
+# ECO 1 VIEWS
+# The ECO's views are written beside release 1.1's, and the two sets are
+# compared: which files differ, and whether the LEF's pins or the Liberty
+# models' arcs do, which must not.
+.PHONY: eco1-views
+eco1-views: eco1 swap
+	$(MAKE) --no-print-directory views VIEWS_ONLY=1
+	$(MAKE) --no-print-directory views FINAL=9_eco1 VIEWS_ONLY=1 VIEWS=$(CURDIR)/build/views_eco1
+	python3 scripts/compare_views.py build/views build/views_eco1 | tee build/views_eco1/differences.txt
+
 # SIGN-OFF
 # The build, the views, the sign-off command and the project's own checks
 # each run to the end whatever the others gave, and the summary lists them.
@@ -251,6 +318,18 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	bash flow/signoff.sh --results $(RESULTS) --final $(FINAL) --summary build/signoff_summary.txt \
+	  $(if $(SIGNOFF_ARGS),--signoff-args "$(SIGNOFF_ARGS)")
+
+# ECO 1 builds its sources, the synthesis of the patched RTL and its
+# database, writes its views beside the release's and judges them with its
+# own configuration and the same project checks.
+.PHONY: signoff-eco1
+signoff-eco1: eco1-src
+	bash flow/signoff.sh --config signoff/rtu_eco1.toml --results $(RESULTS) --final 9_eco1 \
+	  --summary build/signoff_eco1_summary.txt --checks build/signoff_eco1_checks --views build/views_eco1 \
+	  --base-views build/views \
+	  --design $(ECO1_SRC)/design.json --rtl $(ECO1_SRC)/rtl \
+	  --synth $(ECO1_WORK)/results/asap7/rtu/base/1_2_yosys.v \
 	  $(if $(SIGNOFF_ARGS),--signoff-args "$(SIGNOFF_ARGS)")
 
 # CHECKS

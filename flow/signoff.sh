@@ -9,6 +9,12 @@ signoff_args=""
 final=8_swap
 build=1
 judge=""
+views=build/views
+design=design.json
+rtl=rtl
+synth=""
+checks=build/signoff_checks
+base_views=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --results)      results=$2; shift 2 ;;
@@ -18,6 +24,12 @@ while [ $# -gt 0 ]; do
     --signoff-args) signoff_args=$2; shift 2 ;;
     --checks-only)  build=0; shift ;;
     --judge)        judge=$2; shift 2 ;;
+    --views)        views=$2; shift 2 ;;
+    --design)       design=$2; shift 2 ;;
+    --rtl)          rtl=$2; shift 2 ;;
+    --synth)        synth=$2; shift 2 ;;
+    --checks)       checks=$2; shift 2 ;;
+    --base-views)   base_views=$2; shift 2 ;;
     *)              echo "signoff: FAIL (unknown argument $1)"; exit 2 ;;
   esac
 done
@@ -52,7 +64,6 @@ if [ -n "$judge" ]; then
 fi
 
 reports=${results/\/results\//\/reports\/}
-checks=build/signoff_checks
 mkdir -p "$checks" "$(dirname "$summary")"
 : > "$summary"
 failed=0
@@ -103,16 +114,17 @@ have_files() {
   done
 }
 build_flow() {
-  local stage=swap
-  [ "$final" = 7_eco ] && stage=eco
-  [ "$final" = 6_final ] && stage=finish
-  make --no-print-directory "$stage" && have_files "$results" "${final_files[@]}"
+  local stages=swap
+  [ "$final" = 7_eco ] && stages=eco
+  [ "$final" = 6_final ] && stages=finish
+  [ "$final" = 9_eco1 ] && stages="eco1-synth eco1"
+  make --no-print-directory $stages && have_files "$results" "${final_files[@]}"
 }
 # The flow step has just built the final database, so the views take it as
 # it stands and run no stage again.
 build_views() {
-  make --no-print-directory views FINAL="$final" VIEWS_ONLY=1 RESULTS="$results" REPORTS="$reports" &&
-    have_files build/views "${view_files[@]}"
+  make --no-print-directory views FINAL="$final" VIEWS_ONLY=1 RESULTS="$results" REPORTS="$reports" \
+    VIEWS="$(pwd)/$views" && have_files "$views" "${view_files[@]}"
 }
 if [ "$build" -eq 0 ]; then
   record FAIL flow "not run (--checks-only)"
@@ -123,6 +135,22 @@ else
     step views "" build_views
   else
     record FAIL views "not run, the flow failed"
+  fi
+fi
+
+# VIEW CHANGES
+# With --base-views, the views of release 1.1 (8_swap) are written there too,
+# and the two sets are compared: the LEF's pins and the Liberty arcs must
+# not differ.
+compare_views() {
+  make --no-print-directory views VIEWS_ONLY=1 RESULTS="$results" REPORTS="$reports" \
+    VIEWS="$(pwd)/$base_views" && python3 scripts/compare_views.py "$base_views" "$views"
+}
+if [ -n "$base_views" ]; then
+  if [ "$last" = PASS ]; then
+    step view_changes "compare_views: PASS" compare_views
+  else
+    record FAIL view_changes "not run, the views failed"
   fi
 fi
 
@@ -146,7 +174,7 @@ step floorplan "FLOORPLAN CHECK PASSED" \
 # The stage table is timed again here, so that --checks-only judges it too.
 # It fails only on a stage under the floor and reports each stage's slack.
 step stage_table "STAGE TABLE PASSED" \
-  make --no-print-directory stage-table FINAL="$final" VIEWS_ONLY=1 RESULTS="$results"
+  make --no-print-directory stage-table FINAL="$final" VIEWS_ONLY=1 RESULTS="$results" VIEWS="$(pwd)/$views"
 step fanout "FANOUT CHECK PASSED" \
   env RESULTS_DIR="$results" REPORTS_DIR="$reports" PLACED_ODB="$results/$final.odb" \
   openroad -no_init -no_splash -exit -threads 2 scripts/check_fanout.tcl
@@ -158,11 +186,11 @@ step scan_shift "check_scan_shift: PASS" \
 step vt_mix "check_vt_mix: PASS" \
   python3 scripts/check_vt_mix.py "$results/$final.odb"
 step clock_gating "check_clock_gating: PASS" \
-  python3 scripts/check_clock_gating.py "$results/1_2_yosys.v"
+  python3 scripts/check_clock_gating.py "${synth:-$results/1_2_yosys.v}"
 step reset_x "check_reset_x: PASS" \
-  bash scripts/check_reset_x.sh --out "$checks/reset_x"
+  bash scripts/check_reset_x.sh --rtl "$rtl" --out "$checks/reset_x"
 step lanes4 "check_lanes4: PASS" \
-  bash scripts/check_lanes4.sh --out "$checks/lanes4"
+  bash scripts/check_lanes4.sh --design "$design" --out "$checks/lanes4"
 
 # SUMMARY
 if [ "$failed" -eq 0 ]; then

@@ -4,10 +4,12 @@ cd "$(dirname "$0")/.."
 
 out_dir=build/scripts/lanes4
 runs=(sizes gpm ciip mixed errors)
+design=design.json
 while [ $# -gt 0 ]; do
   case "$1" in
-    --out)  out_dir=$2; shift 2 ;;
-    --runs) read -r -a runs <<< "$2"; shift 2 ;;
+    --out)    out_dir=$2; shift 2 ;;
+    --runs)   read -r -a runs <<< "$2"; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     *)      echo "check_lanes4: FAIL (unknown argument $1)"; exit 2 ;;
   esac
 done
@@ -20,12 +22,13 @@ fail() {
 # TOOLS
 command -v verilator >/dev/null || fail "verilator not found"
 command -v python3 >/dev/null || fail "python3 not found"
-[ -f design.json ] || fail "design.json not found"
+[ -f "$design" ] || fail "$design not found"
 
 # FILE LIST FROM DESIGN.JSON
-mapfile -t bench < <(python3 - <<'EOF'
+mapfile -t bench < <(python3 - "$design" <<'EOF'
 import json
-design = json.load(open("design.json"))
+import sys
+design = json.load(open(sys.argv[1]))
 bench = design["bench"]
 print(bench["top"])
 print(bench.get("timescale") or "1ns/1ps")
@@ -34,8 +37,8 @@ print(" ".join(design["files"]))
 print(" ".join(bench["files"]))
 print(" ".join(p.lstrip("+") for p in bench["plusargs"]))
 EOF
-) || fail "design.json could not be read"
-[ ${#bench[@]} -eq 6 ] || fail "design.json lacks a bench entry"
+) || fail "$design could not be read"
+[ ${#bench[@]} -eq 6 ] || fail "$design lacks a bench entry"
 top=${bench[0]}
 timescale=${bench[1]}
 period_ns=${bench[2]}
@@ -44,7 +47,7 @@ read -r -a bench_files <<< "${bench[4]}"
 read -r -a listed_runs <<< "${bench[5]}"
 
 for run in "${runs[@]}"; do
-  [[ " ${listed_runs[*]} " == *" test=$run "* ]] || fail "design.json lists no run test=$run"
+  [[ " ${listed_runs[*]} " == *" test=$run "* ]] || fail "$design lists no run test=$run"
 done
 
 # LANES = 4 COPY OF THE TOP
@@ -63,7 +66,7 @@ for file in "${design_files[@]}"; do
     sources+=("$file")
   fi
 done
-[ -n "$top_rtl" ] || fail "no file of design.json holds module rtu"
+[ -n "$top_rtl" ] || fail "no file of $design holds module rtu"
 [ "$(grep -c 'parameter int LANES = 8' "$top_rtl")" -eq 1 ] || fail "$top_rtl does not declare LANES = 8 exactly once"
 sed 's/parameter int LANES = 8/parameter int LANES = 4/' "$top_rtl" > "$out_dir/rtu_lanes4.sv"
 [ "$(diff "$top_rtl" "$out_dir/rtu_lanes4.sv" | grep -c '^[<>]')" -eq 2 ] || fail "the LANES = 4 copy differs in more than one line"
