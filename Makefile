@@ -45,7 +45,7 @@ FINISH_IN      := $(COMMON) flow/finish.mk flow/final_corners.tcl flow/corner_re
 ECO_IN         := $(COMMON) flow/cts.mk flow/finish.mk flow/eco.tcl flow/eco_neighbours.tcl flow/eco_extract.tcl flow/supplies.tcl flow/hold_mend.tcl \
 	flow/corner_report.tcl
 SWAP_IN        := $(COMMON) flow/cts.mk flow/finish.mk flow/swap.tcl flow/eco_extract.tcl
-ECO1_IN        := $(COMMON) flow/cts.mk flow/finish.mk flow/eco_extract.tcl $(sort $(wildcard flow/eco1*.tcl))
+ECO1_IN        := $(COMMON) constraints/rtu_shift.sdc flow/cts.mk flow/finish.mk flow/eco_extract.tcl $(sort $(wildcard flow/eco1*.tcl))
 SYNTH_OUT      := 1_2_yosys.v 1_synth.odb
 FLOORPLAN_OUT  := 2_floorplan.odb 2_floorplan.sdc
 PLACE_OUT      := 3_place.odb 3_place.sdc
