@@ -138,9 +138,10 @@ Found during verification
 -------------------------
 
 V1 and V2 were found by stress runs of the APB and register units outside
-the testbench, at clock ratios other than the specification's. V1 is settled
-by a rule on the reset timing, with the RTL unchanged. V2 is open. V3 comes
-from the sign-off mutant check and is no fault.
+the testbench, at clock ratios other than the specification's. Release 1.1
+settles V1 by a rule on the reset timing, and ECO 1 (release 1.2) fixes it
+in the RTL and removes the rule. V2 is open. V3 comes from the sign-off
+mutant check and is no fault.
 
 .. list-table::
    :header-rows: 1
@@ -154,8 +155,8 @@ from the sign-off mutant check and is no fault.
    * - V1
      - An APB reset forces the echo low before the APB side has seen the flag fall. If it ends within a cycle or two of a flag clear and a core reset follows at once, one access can end with an error and still take effect. Seen once in 48,000 mixed-reset cases at a 2.0 ns core clock and a 5.0 ns APB clock. It also occurs at 889 ps and 5 ns when a short core reset starts two to four APB cycles after an APB reset shorter than one APB cycle: the ``core_reset`` phase below, run with its gap shortened, fails in 45 of 72 cases at 15 ns and in 2 of 72 at 20 ns.
      - low
-     - A rule on the reset timing, derived from the synchronizer depths: no core reset may start within five ``apb_clk`` periods after ``apb_rst_n`` rises (Shortite-RTU interface, Resets). The RTL is unchanged.
-     - ``core_reset`` (72 cases at the rule's limit of 25 ns: a 0.6 ns APB reset ending 0.8 to 7.9 ns before the end of a 20 ns core reset, writes from the first APB cycle after it, a 2 ns core reset 25 ns after it, every access judged)
+     - Release 1.1: a rule on the reset timing, derived from the synchronizer depths: no core reset may start within five ``apb_clk`` periods after ``apb_rst_n`` rises. ECO 1 (release 1.2): once low, the echo stays low for at least four ``apb_clk`` cycles, so that it never returns a flag that the core has cleared, and the rule is gone (Shortite-RTU interface, Resets; specification, Clocks and crossings).
+     - ``core_reset`` (72 cases at the old rule's limit of 25 ns: a 0.6 ns APB reset ending 0.8 to 7.9 ns before the end of a 20 ns core reset, writes from the first APB cycle after it, a 2 ns core reset 25 ns after it, every access judged); for ECO 1 the run ``reset_order`` (864 cases, 12 spacings from 25 ns down to -0.3 ns), which fails on release 1.1's RTL and passes on ECO 1's (run record "ECO 1")
    * - V2
      - After a short APB reset alone, the APB side can raise its next request before the acknowledge of the abandoned request has crossed back, and completes it with that acknowledge and the wrong read data. Seen at a 2.0 ns core clock with a 3.1 ns APB clock, never at 889 ps and 5 ns.
      - low
@@ -347,4 +348,51 @@ swap on the routed database").
      - medium
      - The line must start with "SIGNOFF PASS" followed by a space or its end, from a run that exited with 0; ``--judge LOG`` applies the same function to a saved log.
      - ``bash flow/signoff.sh --judge`` on the passing log (PASS), on release 1.0's SIGNOFF OPEN log, an empty file and a missing one (FAIL each); the release run of commit 6235e38
+
+Found in ECO 1
+--------------
+
+ECO 1 fixes V1 in the RTL (a patch of ``rtu_apb``) and maps the patch onto
+spare cells of release 1.1 (run record "ECO 1"). E1 was found by the
+existing testbench on the first form of the patch. R1 to R3 come from a
+review of the changed plan by a reviewer who had only the requirements and
+that plan, and who worked the cases through a two-clock model of the
+handshake of their own (about 245,000 random reset and access sequences at
+clock ratios from 2.0 to 5.6, with metastable samples). T1 was found while
+the ``reset_order`` run was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The first form of the patch held the echo low for two cycles after every APB reset. After power-up the core then clears its flag 10 ns later, and the first ID read of the ``regs`` run ends with ``apb_pslverr`` = 1. Release 1.1 passes that read with no margin to spare.
+     - high
+     - The echo instead stays low for at least four cycles after each fall, counted from the fall. A long power-up reset holds it low for longer anyway, so the first access after power-up is not delayed.
+     - ``regs``
+   * - R1
+     - Four-state simulation only, new with ECO 1: an ``apb_rst_n`` pulse at power-up that no rising ``apb_clk`` edge samples holds the APB reset register high for two edges, so ``echo_delay`` never holds three known zeros, the echo stays unknown and so does the flag. Silicon holds some value and settles.
+     - low
+     - A power-up rule: both resets asserted together with the clocks running, and ``apb_rst_n`` low across at least three rising ``apb_clk`` edges (Shortite-RTU interface, Resets). Shifting ``reset_echo | reset`` into ``echo_delay`` would also clear it, but would delay the first access after every APB reset.
+     - the four-state reset run (scripts/check_reset_x.sh) on ECO 1's RTL, which keeps the rule
+   * - R2
+     - Present in release 1.1 too: at power-up with the flag, the echo and the request all high by chance, a core reset of 0.7 ns and a long APB reset, the core drops the flag on the leftover echo and carries out the leftover request (an unknown register write) before the APB side has cleared it.
+     - medium
+     - The same power-up rule. Clearing the request, busy and echo registers asynchronously from the APB reset would remove it without a rule, but the scan flops have no asynchronous clear and the spare cells have no such flop.
+     - none: the rule is stated, and no testbench run starts from such a state
+   * - R3
+     - The interface described the hold as two cycles after an APB reset, the specification as four cycles after any fall of the echo.
+     - low
+     - The interface now states the specification's rule.
+     - none (document)
+   * - T1
+     - Two core resets 0.5 to 2.3 ns apart merge into one in the core's reset synchronizer. A write set up in the second one while the APB side is still leaving its own reset is taken only after the merged reset has been acknowledged, and completes without an error and with its effect. Release 1.1 and ECO 1 behave alike.
+     - low
+     - The interface now says that the APB side sees an access at the edge where it takes it, which makes this outcome the stated one. The testbench judges an access by its setup time, so the ``reset_order`` run keeps its second core reset at least 5 ns after the first.
+     - ``reset_order`` keeps out of the case; no run checks it
 

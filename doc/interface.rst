@@ -356,6 +356,14 @@ value on ``apb_prdata``, and an access that ends with an error returns 0.
 Resets
 ------
 
+At power-up both resets must be asserted together, with both clocks running,
+and ``apb_rst_n`` must stay low across at least three rising ``apb_clk``
+edges before either reset is released. Until then the handshake registers
+of both sides hold unknown values, and a core reset released earlier can
+carry out a request that the APB side has not yet cleared. After power-up a
+reset pulse of any width that its synchronizer's flops register has the
+outcomes below.
+
 Core reset alone (``core_rst_n`` low, ``apb_rst_n`` high):
 
 - The queue, both sides' loaded state, the sweep, the pipeline and the cost
@@ -366,7 +374,9 @@ Core reset alone (``core_rst_n`` low, ``apb_rst_n`` high):
 - Every APB access that the APB side sees during the core reset, and until
   the APB side has acknowledged the end of it, completes with
   ``apb_pslverr`` = 1, read data 0 and no effect. This holds for a reset pulse
-  of any width. An access that was already in progress when the reset
+  of any width. The APB side sees an access at the ``apb_clk`` edge where it
+  takes it, the first one with ``apb_psel`` high after its own reset has
+  ended. An access that was already in progress when the reset
   arrived may complete with or without an error. Its effect, if it had one,
   is overwritten by the reset, since every register is in the core domain.
 - The pass-through bus is not reset and loses no beat.
@@ -383,33 +393,21 @@ APB reset alone (``apb_rst_n`` low, ``core_rst_n`` high):
 - These outcomes hold when the ``apb_clk`` period is at least twice the
   ``core_clk`` period, as it is at 5 ns and 889 ps.
 
-APB reset followed by a core reset:
+Both resets, in any order:
 
-- A core reset must not start (``core_rst_n`` falling) within five
-  ``apb_clk`` periods after ``apb_rst_n`` rises, 25 ns at the specification's
-  clocks. All outcomes of this section hold under this rule.
-- The rule follows from the synchronizer depths. The APB reset holds the echo
-  of the core reset flag low up to the third ``apb_clk`` edge after
-  ``apb_rst_n`` rises (two stages of the reset synchronizer and the reset
-  register). From the fourth edge, at most four ``apb_clk`` periods after
-  ``apb_rst_n`` rises, the echo again follows the two-stage flag
-  synchronizer, whose output can still show a flag that the core has
-  cleared in the meantime. A core reset raises its flag at the second
-  ``core_clk`` edge after ``core_rst_n`` falls, on the echo that the core's
-  two-stage synchronizer took at the edge before ``core_rst_n`` fell. With one
-  more edge allowed for a sample that resolves late, that echo is the one
-  from the fourth edge or later when ``core_rst_n`` falls more than two
-  ``core_clk`` periods after that edge. Five ``apb_clk`` periods cover four
-  ``apb_clk`` periods and two ``core_clk`` periods whenever the clock ratio
-  above holds.
-- Outside the rule, one access can end with ``apb_pslverr`` = 1 and still
-  take effect, and its effect is not overwritten by the second core reset.
-  This needs an APB reset that no rising ``apb_clk`` edge samples low, ending
-  while the core clears the flag of an earlier core reset, and a short core
-  reset that starts about two to four ``apb_clk`` periods later. The core
-  takes the stale echo as the answer to the new flag and clears it, then
-  carries out the next request, and the APB side, which sees the new flag
-  only after it has raised that request, ends the access with an error.
+- The two resets may be asserted in any order and at any spacing, and may
+  overlap. Every outcome above holds for each of them. In particular, a core
+  reset that starts while an APB reset is asserted, or at any time after it
+  ends (in the same ``apb_clk`` cycle too), behaves as a core reset alone.
+- The APB side's echo of the core reset flag stays low for at least four
+  ``apb_clk`` cycles each time it falls, also when an APB reset forces it
+  low. A rise of the echo therefore comes from a flag sample taken after the
+  core has acted on the last high echo, and always answers the flag that is
+  up. This holds when the clock ratio above holds.
+- Release 1.1, the layout before ECO 1, lacks the hold. It needs the rule
+  that no core reset starts within five ``apb_clk`` periods after
+  ``apb_rst_n`` rises. Outside the rule, one access can end with
+  ``apb_pslverr`` = 1 and still take effect.
 
 After either reset ends, the first transfer on every port of that domain
 works. The CU and candidate ports take their first transfer as soon as
@@ -439,7 +437,7 @@ Where requests meet
      - completes with ``apb_pslverr`` = 1, no effect
    * - APB reset during an access
      - the access is abandoned; a write that had reached the core takes effect
-   * - Core reset within five ``apb_clk`` periods after an APB reset
-     - not allowed; one access can end with ``apb_pslverr`` = 1 and take effect
+   * - Core reset at any time after an APB reset, or during it
+     - as a core reset alone (release 1.1 needs five ``apb_clk`` periods between them)
    * - CTRL.enable cleared while work is queued
      - no new beat or candidate is taken, taken work completes

@@ -264,11 +264,25 @@ pending, so an access that the APB side starts in that time waits for the flag
 and then ends with an error. The APB side completes every access with an
 error while it sees the flag. Because the flag outlives the reset, a core
 reset pulse of any width and spacing is seen by the APB side, and a request
-raised before the reset is never carried out after it. This holds for core
-resets alone. An APB reset forces the echo low before the APB side has seen
-the flag fall, so an APB reset and a core reset that both come within a few
-cycles of the flag being dropped can still let one access end with an error
-and take effect.
+raised before the reset is never carried out after it.
+
+An APB reset forces the echo low, because the echo must start low after
+power-up, when neither side's state is known. The APB side's flag
+synchronizer is not reset, so right after a short APB reset it can still hold
+samples of a flag that the core side has dropped in the meantime. The echo
+therefore stays low for at least four ``apb_clk`` cycles once it has fallen
+(three history registers of the echo, ``echo_delay``). Any later rise then
+comes from a flag sample taken at least two ``apb_clk`` periods after the
+fall, by which time the core side has acted on the last high echo: it drops
+its flag at most three ``core_clk`` periods after the echo that it last saw
+high, and two ``apb_clk`` periods cover that at any clock ratio of two or
+more. A rise of the echo therefore always answers the flag that is up, and
+the two resets may come in any order and at any spacing. After a genuine
+fall the echo stays low for three cycles anyway, so the hold costs at most
+one ``apb_clk`` cycle on a second core reset and nothing on a first access
+after power-up. Release 1.1 lacks the hold (ECO 1 adds it), and needs five
+``apb_clk`` periods between the end of an APB reset and the start of a core
+reset.
 
 The crossings are bounded in the SDC with ``set_max_delay
 -ignore_clock_latency`` and ``set_false_path -hold``, not with clock groups.
@@ -658,6 +672,30 @@ With its clock tied low the tree never sees it, and it stays off the chains.
 global_connect passes over dont_touch cells, so the end of placement ties
 every open supply pin with those cells released and marked again, and stops
 on any pin left open.
+
+ECO 1 (flow/eco1.tcl, 9_eco1) uses the three groups nearest the echo
+register, in the south-west corner of the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells used
+     - Function
+   * - ``spare_0_1``
+     - flop, inv_0, inv_1, nor_0, nor_1, aoi
+     - ``echo_delay[0]`` and the echo register's new next state
+   * - ``spare_1_1``
+     - flop, inv_0
+     - ``echo_delay[1]``, and the inverse of the old next state (``u_apb/_007_``)
+   * - ``spare_0_0``
+     - flop
+     - ``echo_delay[2]``
+
+The three flops now hang on the ``apb_clk`` leaf net
+``clknet_1_0__leaf_apb_clk_regs`` and stay off the scan chains. After ECO 1,
+53 groups are whole, and 53 spare flops, 109 inverters, 112 NAND2, 110
+NOR2, 55 AOI22, 56 OAI21 and 56 buffers are free.
 
 Budgets
 -------
