@@ -10,15 +10,17 @@ how it is built in the specification (Shortite-RTU specification). This note
 gives what a top level needs in order to place, connect, time, power and test
 the block.
 
-The block is signed off: release 1.1 (commit 6235e38) ended in SIGNOFF
-PASS at the level ``rtu`` with every project check passing. The remaining
-weaknesses are listed at the end. Every figure below names the run that
-made it. The design of record is 8_swap of release 1.1: the ECO stage's
-7_eco of the 6_final built from an empty folder at commit f87531d, with
-five cells swapped between threshold voltages, judged by the release run,
-``make signoff`` in a clean clone of commit 6235e38 (run records "Rebuild
-from an empty folder" and "Threshold swap on the routed database"). Its
-views and figures are given here.
+The block is signed off: release 1.2 (commit a33e0ba) ended in SIGNOFF PASS
+at the level ``rtu_eco1`` with every project check passing, and release 1.1
+(commit 6235e38) at the level ``rtu``. The remaining weaknesses are listed
+at the end. Every figure below names the run that made it. The design of
+record is 9_eco1 of release 1.2: release 1.1's 8_swap with ECO 1 in its
+metal layers (section Release 1.2 below, run record "ECO 1"). 8_swap is the
+ECO stage's 7_eco of the 6_final built from an empty folder at commit
+f87531d, with five cells swapped between threshold voltages (run records
+"Rebuild from an empty folder" and "Threshold swap on the routed
+database"). ECO 1 changed no cell, so the figures of 8_swap that this note
+gives hold for 9_eco1 too unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -26,19 +28,26 @@ views and figures are given here.
    * - Run
      - Run record
      - Database
-   * - release run
+   * - release run 1.1
      - Threshold swap on the routed database
      - 8_swap of commit 6235e38 (RTL 12f72e2; stages up to the ECO as built at commit f87531d, run record "Rebuild from an empty folder"); views, sign-off (``signoff run --record``), stage table, clock tree and scan shift all from ``make signoff`` at that commit
+   * - release run 1.2
+     - ECO 1
+     - 9_eco1 of commit a33e0ba (8_swap as above with ECO 1); views, their comparison with release 1.1's, sign-off (``signoff run --record``) and every project check from ``make signoff-eco1`` at that commit
 
 Views
 -----
 
-``make views`` writes every view into build/views/ from the final database
-(8_swap, or 7_eco and 6_final with ``FINAL``). The views at hand were
-written from 8_swap by the release run. Their stand-alone constraints, read
-back in a fresh session, time exactly as the committed ones at SS (func:
-setup WNS 2.1 ps, no failing endpoint, hold WNS 20.5 ps; shift: no failing
-endpoint, hold WNS 38.3 ps), and the abstract passes scripts/check_lef.py.
+``make views`` writes every view into build/views/ from release 1.1's
+database (8_swap, or 7_eco and 6_final with ``FINAL``), and ``make
+eco1-views`` also writes release 1.2's from 9_eco1 into build/views_eco1/
+and compares the two sets. Release 1.2's views were written from 9_eco1 by
+its release run. Their stand-alone constraints, read back in a fresh
+session, time exactly as the committed ones at SS (func: setup WNS 2.1 ps,
+no failing endpoint, hold WNS 20.5 ps; shift: setup WNS 7594.8 ps, no
+failing endpoint, hold WNS 38.3 ps), and the abstract passes
+scripts/check_lef.py. Release 1.1's views time the same, with 7599.5 ps
+of shift setup.
 
 .. list-table::
    :header-rows: 1
@@ -377,12 +386,15 @@ given in the interface note (Shortite-RTU interface, section Resets). In short:
   completed. After an APB reset the next access completes normally.
 
 These outcomes need the ``apb_clk`` period to be at least twice the
-``core_clk`` period (5.6 times at 5 ns and 889 ps), and a reset timing rule
-at the top: no core reset may start (``core_rst_n`` falling) within five
-``apb_clk`` periods after ``apb_rst_n`` rises, 25 ns at the specification's
-clocks (Shortite-RTU interface, section Resets). Outside that rule an
-access can end with an error and still take effect (Design review, section
-Found during verification, V1). In ``scan_mode`` the
+``core_clk`` period (5.6 times at 5 ns and 889 ps). From release 1.2 the two
+resets may come in any order and at any spacing. Release 1.1 needs a reset
+timing rule at the top: no core reset may start (``core_rst_n`` falling)
+within five ``apb_clk`` periods after ``apb_rst_n`` rises, 25 ns at the
+specification's clocks, because outside it an access can end with an error
+and still take effect (Design review, V1). At power-up both resets must be
+asserted together with both clocks running, and ``apb_rst_n`` must stay low
+across at least three rising ``apb_clk`` edges before either is released
+(Shortite-RTU interface, section Resets). In ``scan_mode`` the
 synchronizers are bypassed, so the tester holds both resets released through
 shift.
 
@@ -484,6 +496,31 @@ BUFx4 and a DFFHQNx1, all LVT, with every input held low by the tie cell. The
 instances are named ``spare_R_C_KIND`` by grid row and column
 (Shortite-RTU specification, section Spare cells). A metal-only change is made
 on the block's database, and new views follow from it.
+
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2 is release 1.1 with ECO 1, a metal-only change that removes the
+reset timing rule above (run record "ECO 1"). Three spare flops and six
+spare gates near the APB slave take the echo hold of the reset handshake.
+For the top it changes this:
+
+- The reset sequencer no longer has to keep five ``apb_clk`` periods
+  between the end of an APB reset and the start of a core reset. The
+  power-up rule above is new in the interface note, and holds for release
+  1.1 as well.
+- The abstract is the same file as release 1.1's, and the timing models
+  have the same pins and arcs (scripts/compare_views.py on the views of the
+  release run of 1.2). Their values move by a few fs, since the
+  ``apb_clk`` tree gained three sinks: the clock pin's capacitance from
+  15.339 to 15.344 fF at SS, for example. The GDS, netlist, parasitics and
+  written constraints differ, and the stage table and clone report differ
+  only in their first line and one clone's slack (472.8 to 472.7 ps).
+- Only the metal layers and vias differ from release 1.1, so a chip that
+  has already taped out the base layers of release 1.1 can take release 1.2
+  with new metal masks.
+- The three new flops are not on a scan chain (spare flops have no scan
+  input), and the chains, their lengths and order are those of release 1.1.
 
 What rests on the fakeram views
 -------------------------------

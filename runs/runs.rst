@@ -270,7 +270,7 @@ hold is the worse of SS and FF.
      - 0
      - 0 router violations; DRC and LVS pass; IR drop 1.27% and 1.26%
      - 7888 um2 of cells, 59.5%
-   * - release 1.1: ``make signoff`` (runs/threshold_swap.rst), the design of record
+   * - release 1.1: ``make signoff`` (runs/threshold_swap.rst)
      - 6235e38, clean clone on the same flow folder
      - swap (8_swap), SIGNOFF PASS, recorded
      - +2.1
@@ -278,6 +278,33 @@ hold is the worse of SS and FF.
      - +8.9 ps at FF
      - 0
      - 0 router violations; DRC and LVS pass; IR drop 1.27% and 1.26%
+     - 7888 um2 of cells, 59.5%
+   * - ECO 1 stage (runs/eco1.rst)
+     - working tree at 7957d7e with the final mapping
+     - ECO 1 (9_eco1), stage's own timing only
+     - +2.05
+     - 0
+     - +8.94 ps at FF
+     - 0
+     - 0 router violations, no marker added to 8_swap's in the patch's area after 3 rounds
+     - 7888 um2 of cells, 59.5%
+   * - release 1.1 again: ``make signoff`` (runs/eco1.rst)
+     - a33e0ba, clean clone on the same flow folder
+     - swap (8_swap), SIGNOFF PASS, checked against the record
+     - +2.1
+     - 0
+     - +8.9 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass; IR drop 1.27% and 1.26%
+     - 7888 um2 of cells, 59.5%
+   * - release 1.2: ``make signoff-eco1`` (runs/eco1.rst), the design of record
+     - a33e0ba, clean clone on the same flow folder
+     - ECO 1 (9_eco1), SIGNOFF PASS at rtu_eco1, recorded
+     - +2.1
+     - 0
+     - +8.9 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass; IR drop 1.27% and 1.26%; 0 cells added, moved or resized, 15 nets rerouted
      - 7888 um2 of cells, 59.5%
 
 Records:
@@ -326,7 +353,14 @@ Records:
   layout_release_eco.png that of 7_eco.
 - threshold_swap.rst: the paths that 7_eco missed, the threshold swap
   stage, its run, its run on a bad input and the release runs of 8_swap
-  (the design of record); layout_release_swap.png is its layout.
+  (release 1.1); layout_release_swap.png is its layout.
+- eco1.rst: ECO 1, the RTL change that removes the reset spacing rule, the
+  testbench run on both RTLs, the metal-only layout stage and the release
+  runs of 9_eco1 (release 1.2, the design of record) and again of 8_swap;
+  layout_release_eco1.png is the layout of 9_eco1, stage_table_eco1.txt and
+  clones_eco1.txt its stage table and clone report, and
+  view_changes_eco1.txt the comparison of its views with release 1.1's,
+  all as its release run wrote them.
 
 stage_table_release.txt is the stage table of the design of record,
 8_swap, as the release run at commit 6235e38 wrote it

@@ -14,3 +14,18 @@ rtu,setup_slack_ns,0.002053
 rtu,synth_cells,47305
 rtu,timed_endpoints,31024
 rtu,wire_length_um,519220
+rtu_eco1,bench_candidate_cycles,128
+rtu_eco1,bench_latency_cycles,15
+rtu_eco1,cell_area_um2,7887.63
+rtu_eco1,core_area_um2,23830
+rtu_eco1,die_area_um2,24520.1
+rtu_eco1,excepted_endpoints,11600
+rtu_eco1,exceptions,21
+rtu_eco1,hold_slack_ns,0.008938
+rtu_eco1,max_delays_ns,0.889
+rtu_eco1,period_ns,0.889
+rtu_eco1,power_mw,51.7844
+rtu_eco1,setup_slack_ns,0.002053
+rtu_eco1,synth_cells,47312
+rtu_eco1,timed_endpoints,31030
+rtu_eco1,wire_length_um,519392
