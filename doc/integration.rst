@@ -495,7 +495,9 @@ has a TIELOx1, two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI21x1, a
 BUFx4 and a DFFHQNx1, all LVT, with every input held low by the tie cell. The
 instances are named ``spare_R_C_KIND`` by grid row and column
 (Shortite-RTU specification, section Spare cells). A metal-only change is made
-on the block's database, and new views follow from it.
+on the block's database, and new views follow from it. ECO 1 used nine cells
+of the groups ``spare_0_0``, ``spare_0_1`` and ``spare_1_1`` in the
+south-west corner. 53 groups are whole, with 53 spare flops left.
 
 Release 1.2 (ECO 1)
 -------------------
