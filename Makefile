@@ -4,9 +4,21 @@ SHELL       := /bin/bash
 .DEFAULT_GOAL := place
 
 FLOW_HOME ?= /opt/orfs/flow
-SDC       ?= constraints/rtu_func.sdc
 
+# GRADE
+# GRADE=1250 builds the 1.25 GHz grade in a work folder of its own, from the
+# source set that make g1250-src assembles, with its own constraints and
+# synthesis period. Without it every target builds the release.
+GRADE ?=
+ifeq ($(GRADE),)
+SDC       ?= constraints/rtu_func.sdc
 WORK    := $(CURDIR)/build/flow
+else ifeq ($(GRADE),1250)
+SDC       ?= constraints/rtu_1250_func.sdc
+WORK    := $(CURDIR)/build/flow_1250
+else
+$(error GRADE must be empty or 1250)
+endif
 RESULTS := $(WORK)/results/asap7/rtu/base
 REPORTS := $(WORK)/reports/asap7/rtu/base
 STAMPS  := $(WORK)/stamps
@@ -19,7 +31,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 CORES    := 8
 ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)' \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) SDC_FILE=$(CURDIR)/$(SDC)
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) SDC_FILE=$(CURDIR)/$(SDC) $(GRADE_ORFS)
 
 # Tool versions and the installed flow scripts count as inputs of every stage.
 TOOLS := $(shell { openroad -version; yosys -V; \
@@ -32,6 +44,12 @@ TOOLS := $(shell { openroad -version; yosys -V; \
 # not as ORFS writes them back, because the patterns must also match the
 # scan flops, clones and lockup latch that the flow creates.
 RTL            := $(sort $(wildcard rtl/*.sv))
+G1250_SRC      := build/g1250/src
+ifeq ($(GRADE),1250)
+RTL            := $(addprefix $(G1250_SRC)/,$(RTL))
+GRADE_ORFS      = VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))" ABC_CLOCK_PERIOD_IN_PS=800
+SYNTH_SOURCES  := g1250-src
+endif
 SYNTH_IN       := flow/config.mk flow/synth.mk flow/scan_swap.tcl $(RTL)
 COMMON         := flow/config.mk flow/rc.tcl flow/netlist.tcl $(SDC)
 FLOORPLAN_IN   := $(COMMON) flow/floorplan.mk flow/pins.tcl \
@@ -87,7 +105,7 @@ endef
 
 # STAGES
 .PHONY: synth floorplan place
-synth:
+synth: $(SYNTH_SOURCES)
 	$(call stage,synth,$(SYNTH_IN),,$(SYNTH_OUT),do-yosys-canonicalize do-yosys do-1_synth)
 
 floorplan: synth
@@ -167,6 +185,21 @@ eco1-src:
 
 eco1-release-src:
 	$(call eco_sources,$(ECO1_RELEASE_SRC),$(ECO1_TEST_PATCH))
+
+# 1.25 GHZ GRADE SOURCES
+# The grade's RTL is release 1.1's with ECO 1 applied, and with the modules
+# in rtl_1250/ in place of the released ones of the same name. The grade's
+# design file (design_1250.json) names the assembled folder, and its bench is
+# the released testbench.
+.PHONY: g1250-src
+g1250-src: eco1-src
+	rm -rf $(G1250_SRC)
+	mkdir -p $(G1250_SRC)
+	cp -r $(ECO1_SRC)/rtl $(G1250_SRC)/
+	for file in $(wildcard rtl_1250/*.sv); do \
+	  test -f $(G1250_SRC)/rtl/$$(basename $$file) || { echo "$$file replaces no released module"; exit 1; }; \
+	  cp $$file $(G1250_SRC)/rtl/; \
+	done
 
 # ECO 1 SYNTHESIS
 # The patched RTL is synthesized by the flow's own synthesis step, in a work

@@ -27,6 +27,9 @@ if {[info exists ::env(STAGE_FLOOR_PS)]} {
   set floor $::env(STAGE_FLOOR_PS)
 }
 set planning 775
+if {[info exists ::env(STAGE_PLANNING_PS)]} {
+  set planning $::env(STAGE_PLANNING_PS)
+}
 
 set routed [expr {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""}]
 set inputs [list $::env(STAGE_ODB) $::env(STAGE_SDC)]
