@@ -396,3 +396,90 @@ the ``reset_order`` run was written.
      - The interface now says that the APB side sees an access at the edge where it takes it, which makes this outcome the stated one. The testbench judges an access by its setup time, so the ``reset_order`` run keeps its second core reset at least 5 ns after the first.
      - ``reset_order`` keeps out of the case; no run checks it
 
+
+Review of the 1.25 GHz grade
+----------------------------
+
+G1 to G5 were found when the grade was planned, before the plan was
+written. G6 to G13 come from a review of the written plan (Shortite-RTU
+specification, 1.25 GHz grade) by a reviewer who had only the requirements,
+the grade's limits, the specification and the interface note, and who
+recomputed its budgets from the figures in them. For G11 the reviewer also
+read the synthesis tool's public documentation. The plan now carries each
+fix. Where the covering run has not been made yet, the last column names the
+run that will cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - Eight stages under a planning figure taken as 800 ps leave the column stages 14 to 87 ps over, because what a stage may use at 800 ps is about 685 ps once uncertainty, OCV and skew are taken off.
+     - high
+     - Nine stages, four on the row side and five in the column pass with the cost, each planned between 480 and 685 ps.
+     - the grade's stage table at 800 ps on the placed and on the signed-off database
+   * - G2
+     - A placed setup slack of -40 ps routes to about -57 ps and ends near -35 ps after the timing ECO and the threshold swap, as the release lost 17 ps to routing and won back 22 ps.
+     - high
+     - Placed setup at SS of at least +20 ps before the tree, with every stage that misses re-cut in the RTL first.
+     - the placement run's record, with the routed slack before any ECO beside it
+   * - G3
+     - The function checks of three configurations take CI past 20 minutes.
+     - medium
+     - The grade has its own source set. The releases' bench, coverage and mutant checks run only when a file that they read has changed since release 1.2.
+     - a CI dry run of the worst case, with its time in the run record
+   * - G4
+     - The SRAM power that the IR analysis uses at 1.25 GHz is not stated (2.22 mW scaled from the specification, 3.36 mW from the Liberty).
+     - low
+     - The specification states that the analysis uses the Liberty's 3.36 mW, which covers the 2.22 mW.
+     - the grade's sign-off IR figures
+   * - G5
+     - The grade meets setup at 889 ps too, but its stages are balanced against the floor of 480 ps, so at 889 ps several would fall under 533 ps.
+     - low
+     - The grade is signed off at 800 ps only and does not replace the release, and the integration notes say so.
+     - none (document)
+   * - G6
+     - The stage into the transpose buffer kept all of the release's last row stage (827 ps at 800 ps) and took the final compression as well, yet was planned at 640 ps. It had to lose at least 142 ps, and its write select had no copies.
+     - high
+     - Row stage 1 finishes the carry-save tree and the carry of the four low bits that the shift drops, and the write select gets registered copies.
+     - the grade's placed stage table, with the stage into the transpose buffer within 480 to 685 ps
+   * - G7
+     - The cost stage kept the release's sum of 8 and 26-bit accumulate (714 ps at 800 ps), 29 ps over the ceiling. Useful skew cannot shorten the accumulator's own loop, and the cost register drives a port, so it can take at most 21 ps of skew, which still leaves 693 ps.
+     - high
+     - The sum of 8 is reduced to two vectors in column stage 4, so that the cost stage holds one 3:2 level and the 26-bit add.
+     - the grade's placed stage table, and setup at SS on the accumulator loop at sign-off
+   * - G8
+     - The column figures did not follow from the release's logic. Index copies would have had to save 173 ps of column stage 1, and column stages 3 and 4 re-derived to about 512 ps, 32 ps above the floor.
+     - medium
+     - The column cuts were re-derived: the multiples' upper bits move into column stage 2, and the five stages average about 636 ps.
+     - the grade's placed stage table, with all five column stages within 480 to 685 ps
+   * - G9
+     - The placement bar of +20 ps of ideal-clock slack still admits a stage of 717 ps, because it does not count skew. Such a stage ends near -22 ps once the tree's 45 ps are lost.
+     - medium
+     - Every stage of the placed stage table must also be at or under 685 ps before the tree is built.
+     - the placement run's record
+   * - G10
+     - Port registers may lie 40 ps (5% of 800) from their clock's mean arrival. The release's useful skew moved such branches by up to 25 ps, and arrivals drifted 19 ps to the routed database, 44 ps in all.
+     - medium
+     - Useful skew on the branches of port registers is limited to 21 ps.
+     - sign-off's port skew check on the routed grade
+   * - G11
+     - Register copies loaded from one source under one clock are merged by synthesis into one flop, and the buffer tree that they were to remove comes back.
+     - medium
+     - The copies carry a keep attribute, and their count is checked in the synthesized netlist.
+     - a count of the copy flops in the grade's synthesized netlist
+   * - G12
+     - The plan stated only the SRAM part of the IR drop. Scaled by the clock, with about 800 new flops, the margin left under 2% was not shown.
+     - medium
+     - The specification gives the grade's estimate (about 1.5% on both rails) and the fallback of wider M7 straps above 1.8%.
+     - the grade's sign-off IR figures
+   * - G13
+     - The interface note gives the cost at L + 15 and ``core_clk`` at 889 ps. The grade loads it at L + 17.
+     - low
+     - The interface note gives the grade's latency and period as the grade's values. The testbench takes both from the design file's plusargs.
+     - the grade's bench runs at ``+latency=17``

@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 889 ps
+     - core clock, 889 ps (800 ps in the 1.25 GHz grade)
    * - ``apb_clk``
      - in
      - 1
@@ -253,7 +253,8 @@ successive candidates follow with no idle cycle, across sides and sizes.
 - The cost register is loaded at edge L + 15, where L is the candidate's last
   read, and ``cost_valid`` is high in the cycle after that edge. The
   specification's limit is 29. The block built with LANES = 4 reads every
-  second cycle and loads the cost at L + 24.
+  second cycle and loads the cost at L + 24. In the 1.25 GHz grade the cost
+  register is loaded at L + 17 (L + 26 with LANES = 4).
 - Costs leave in the order in which candidates were taken. There is no
   back-pressure on the cost port.
 
@@ -391,7 +392,7 @@ APB reset alone (``apb_rst_n`` low, ``core_rst_n`` high):
 - The APB side's copy of the core reset flag is not reset by the APB reset. It
   follows the core's flag, so an APB reset alone never makes an access fail.
 - These outcomes hold when the ``apb_clk`` period is at least twice the
-  ``core_clk`` period, as it is at 5 ns and 889 ps.
+  ``core_clk`` period, as it is at 5 ns and 889 ps (800 ps in the grade).
 
 Both resets, in any order:
 

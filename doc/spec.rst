@@ -725,3 +725,198 @@ Budgets
      - 20% margin, for the up to 9% that sign-off's extraction reads above the flow's estimate
    * - static IR drop
      - 2% per rail, about 1.3% (VDD) and 1.6% (VSS) estimated for the rebuilt grid
+
+1.25 GHz grade
+--------------
+
+The 1.25 GHz grade is the next revision of the block for the faster encoder
+pipe. It runs ``core_clk`` at 800 ps at SS, with the same die, pins, pin
+order, macro places, grid and clock structure as the release, so that it
+drops into the same place at the top. It is built from its own source set
+(``rtl_1250/`` over ``rtl/``, with ECO 1) in a work folder of its own
+(``make ... GRADE=1250``), and it is signed off at 800 ps only. Its stages
+are balanced against the 480 ps floor of the 800 ps period, so it does not
+replace the release at 889 ps.
+
+What changes for the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release
+     - Grade
+   * - ``core_clk`` at SS
+     - 889 ps
+     - 800 ps, with the same uncertainties (27 ps setup, 8 ps hold)
+   * - CU load input and ``cu_ready``
+     - 355 ps
+     - 319 ps
+   * - candidate input, ``cand_ready``, cost output
+     - 445 ps
+     - 400 ps
+   * - pass-through input and output
+     - 400 ps
+     - 360 ps
+   * - latency from the last read to the cost register
+     - 15 cycles
+     - 17 cycles (26 with LANES = 4)
+   * - ``apb_clk``, APB budgets, scan shift
+     - 5 ns, 2.0 ns, 10 ns
+     - unchanged
+
+The port budgets keep the release's fraction of the period. Throughput stays
+at 128 cycles per 32x32 candidate, which is 9.77 M candidates per second at
+1.25 GHz. The pass-through bus keeps its latency of exactly two cycles.
+
+Stage window at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The floor is 480 ps (60% of 800). The planning figure for the upper end of a
+stage is about 685 ps, derived as for the release:
+
+- 800 ps less the setup uncertainty of 27 ps.
+- About 40 ps of OCV. The 5% late derate on about 685 ps of data path is
+  34 ps, and the derates on the unshared part of the launch and capture
+  clock paths add about 6 ps.
+- About 48 ps of skew, the spread of the release's ``core_clk`` registers
+  after the tree was balanced (45.9 ps at global route, run record "Second
+  floorplan").
+
+The release's RTL, placed and timed at 800 ps (stage table of the release's
+``3_place.odb`` with the grade's constraints), uses 824, 824, 827, 813, 817,
+738 and 714 ps in its seven stages, 5.56 ns in all. Every stage is over
+685 ps, and the column pass with the cost alone uses 3.08 ns over four
+stages. Eight stages would average 707 ps with one more flop's overhead
+each, which no cut brings under the ceiling. The grade therefore uses nine
+stages, the row side (blend and row pass) over four and the column pass with
+the cost over five.
+
+Pipeline of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+Edges are counted as for the release. The planned delay of each stage is the
+release's logic in it, from the placed release at 800 ps, with about 100 ps
+of flop overhead (clock to output and setup) for each stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Logic in the stage before it
+     - Planned (ps)
+   * - -1
+     - SRAM address, chip enable
+     - sweep next-state, address and bank select
+     - no floor
+   * - 0
+     - read bundle, with the shape term and position codes
+     - SRAM access; partition and size table lookup from the candidate registers
+     - no floor
+   * - 1
+     - R (read data, one per side), weights
+     - bank select into R; per-lane weight from the registered shape term
+     - no floor
+   * - 2
+     - B1
+     - side select, blend, five-operand compression, low part of the residual add
+     - 640
+   * - 3
+     - B (residuals and their multiples)
+     - high part of the residual add, multiples by 9, 15 and 17
+     - 640
+   * - 4
+     - row stage 1
+     - term select, carry-save tree to two vectors, carry of the low four bits
+     - 645
+   * - 5
+     - transpose buffer
+     - 16-bit final add, write select (registered copies of tile phase and row)
+     - 645
+   * - 6 to 13
+     - column stage 1
+     - column select (registered copies of the column index), low part of the multiples
+     - 635
+   * - 7 to 14
+     - column stage 2
+     - high part of the multiples, product terms, first carry-save levels
+     - 635
+   * - 15
+     - column stage 3
+     - last carry-save levels, carry of the low bits, low part of the final add
+     - 635
+   * - 16
+     - column stage 4
+     - high part of the final add, absolute value, sum of 8 in carry-save form
+     - 635
+   * - 17
+     - cost register
+     - one 3:2 level with the accumulator, 26-bit add
+     - 635
+
+- The partition and size table lookup (1,024 entries of 12 bits) moves one
+  stage ahead of the weights. The candidate registers of the sweep are stable
+  for a whole candidate from the edge after it starts, so the lookup is
+  registered with the read bundle and the weight stage keeps only the adds and
+  the clip. In the release the two together missed 800 ps by 78 ps.
+- Partition index, kernel selects and tile phase still travel with the data,
+  one copy per pass. Where one register drives a select across every lane
+  (the side select of the blend, the write select and the column index of the
+  transpose buffer), the stage before it writes registered copies, one per
+  lane group, because the buffer tree of a single register took 100 to 290 ps
+  of the release's stages. Synthesis merges flops with equal inputs, so the
+  copies carry a keep attribute, and their count is checked in the
+  synthesized netlist.
+- R stays one register per side at the macros' pin edge, loaded with the
+  2:1 bank select only. At 800 ps the SRAM stage keeps more than 30 ps of
+  placed slack, and nothing else is added to it.
+- The cost accumulator stays a one-cycle loop of the 26-bit add, and the cost
+  register is still loaded from the adder on the candidate's last column. The
+  sum of the eight absolute values is reduced to two vectors in the stage
+  before, so the loop holds one 3:2 level and the add. Useful skew cannot
+  shorten this loop, and the cost register drives the ``cost_value`` port.
+- The input paths behind ``cand_valid`` (the queue's accept into the bank
+  counts) had only 2 ps of placed slack at 400 ps of input delay. The bank
+  counts compute both next values from registers, and the accept selects
+  between them, with no change of any ready or binding at the ports.
+- The stage table of the grade reports the floor of 480 ps and the planning
+  figure of 685 ps.
+
+Placement before the tree must show setup at SS of at least +20 ps (ideal
+clocks, with scan flops, clock gates, OCV and uncertainty), because the
+release lost about 17 ps from placement to route, and every stage of the
+placed stage table must be at or under the planning figure of 685 ps. The
+second bar is the stricter one: +20 ps of ideal-clock slack still admits a
+stage of 717 ps, because the slack does not yet count skew. A stage that
+misses either is re-cut in the RTL before the tree is built.
+
+Registers at the ports must stay within 40 ps (5% of 800) of the mean
+arrival of their clock. Useful skew on the branches of port registers is
+therefore limited to 21 ps, which leaves the 19 ps by which the release's
+arrivals drifted from the tree to the routed database.
+
+Size and power of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two new stages add registers on the widest buses of the datapath: about
+450 flops for the residuals in their new form and the row multiples, about
+300 for the column pass, and copies of the selects, so about 800 scan flops
+(about 290 um2) and their clock gates. The release placed at 56% and ended at
+59% of the core after the tree and repair, so the grade is expected near 61%
+placed and 64% routed in the same core.
+
+The fakeram Liberty's 1.345 pJ on each clock edge gives 3.36 mW for each SRAM
+clocked every cycle at 1.25 GHz, which covers the 2.22 mW that the
+specification's 2.0 mW at 1.125 GHz scales to. The IR drop analysis of the
+grade uses the Liberty's figure, as the release's does, with the workload's
+activity at 800 ps.
+
+The release's static drop was 1.27% (VDD) and 1.26% (VSS) in release 1.2's
+sign-off run (run record "ECO 1").
+Scaled by the clock alone it becomes about 1.41% and 1.40%, and the new
+registers and their clock gates add about a tenth of the power of the
+release's flops, so we expect about 1.5% on both rails against the limit of
+2%. The grid is the release's, and its M8 and M9 are already at their
+densest legal pitch, so a drop over 1.8% would be answered by wider M7
+straps.
