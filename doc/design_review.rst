@@ -466,7 +466,7 @@ run that will cover it.
    * - G10
      - Port registers may lie 40 ps (5% of 800) from their clock's mean arrival. The release's useful skew moved such branches by up to 25 ps, and arrivals drifted 19 ps to the routed database, 44 ps in all.
      - medium
-     - Useful skew on the branches of port registers is limited to 21 ps.
+     - The window of 25 ps stays, because the clock scripts are shared with the release, whose stages must keep their inputs. The routed grade is judged against the 40 ps, and a branch that misses is moved by the grade's ECO stage.
      - sign-off's port skew check on the routed grade
    * - G11
      - Register copies loaded from one source under one clock are merged by synthesis into one flop, and the buffer tree that they were to remove comes back.

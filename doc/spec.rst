@@ -892,9 +892,13 @@ stage of 717 ps, because the slack does not yet count skew. A stage that
 misses either is re-cut in the RTL before the tree is built.
 
 Registers at the ports must stay within 40 ps (5% of 800) of the mean
-arrival of their clock. Useful skew on the branches of port registers is
-therefore limited to 21 ps, which leaves the 19 ps by which the release's
-arrivals drifted from the tree to the routed database.
+arrival of their clock. The tree's useful skew moves the branches of port
+registers only within 25 ps of the mean, and the release's arrivals drifted
+by up to 19 ps from the tree to the routed database, so a port register can
+end up to 44 ps out. The clock scripts are the release's and stay as they
+are, because the release's stages read them, so the 25 ps window is kept.
+Sign-off's port skew check on the routed grade judges the 40 ps, and the
+grade's ECO stage moves any branch that misses.
 
 Size and power of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
