@@ -8,14 +8,23 @@ FLOW_HOME ?= /opt/orfs/flow
 # GRADE
 # GRADE=1250 builds the 1.25 GHz grade in a work folder of its own, from the
 # source set that make g1250-src assembles, with its own constraints and
-# synthesis period. Without it every target builds the release.
+# synthesis period, and the views and checks take its database. Without it
+# every target builds the release.
 GRADE ?=
 ifeq ($(GRADE),)
 SDC       ?= constraints/rtu_func.sdc
 WORK    := $(CURDIR)/build/flow
+FINAL     ?= 8_swap
+VIEWS     := $(CURDIR)/build/views
+STAGE_FLOOR_PS    := 533
+STAGE_PLANNING_PS := 775
 else ifeq ($(GRADE),1250)
 SDC       ?= constraints/rtu_1250_func.sdc
 WORK    := $(CURDIR)/build/flow_1250
+FINAL     ?= 6_final
+VIEWS     := $(CURDIR)/build/views_1250
+STAGE_FLOOR_PS    := 480
+STAGE_PLANNING_PS := 685
 else
 $(error GRADE must be empty or 1250)
 endif
@@ -48,6 +57,9 @@ G1250_SRC      := build/g1250/src
 ifeq ($(GRADE),1250)
 RTL            := $(addprefix $(G1250_SRC)/,$(RTL))
 GRADE_ORFS      = VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))" ABC_CLOCK_PERIOD_IN_PS=800
+# SYNTH_SOURCES= on the command line takes build/g1250/src as it stands. A
+# caller that reads the assembled sources while the flow runs (CI) needs it,
+# because g1250-src removes and writes them again.
 SYNTH_SOURCES  := g1250-src
 endif
 SYNTH_IN       := flow/config.mk flow/synth.mk flow/scan_swap.tcl $(RTL)
@@ -80,9 +92,19 @@ ECO1_OUT       := 9_eco1.odb 9_eco1.def 9_eco1.v 9_eco1.spef 9_eco1.gds
 # the tree marked as built, so the port budgets follow the tree as it is then.
 built_sdc = { echo 'set ::clock_tree_built 1'; cat $(SDC); } > $(RESULTS)/$(1)
 
+# The stage check runs its shell without -e, so that a stage whose previous
+# results are missing is reported as one that would run and does not stop
+# make.
+ifneq ($(STAGE_CHECK),)
+.SHELLFLAGS := -o pipefail -c
+endif
+
 # A stage runs only when the hash of its inputs (files, settings, tools and
 # the previous stage's result) differs from its stamp, because build/ is a
 # cache shared between checkouts and file dates mean nothing there.
+# STAGE_CHECK=1 only prints whether each stage would be kept, and runs
+# none. A stage after one that would run is judged on that stage's present
+# results, which the run would replace.
 # $(1) stage, $(2) project inputs, $(3) previous results, $(4) own results,
 # $(5) ORFS targets, $(6) and $(7) commands to run before and after them
 define stage
@@ -92,6 +114,8 @@ define stage
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$key" ] && \
 	   (cd $(RESULTS) && ls $(4) >/dev/null 2>&1); then \
 	  echo "$(1): inputs unchanged, stage kept"; \
+	elif [ -n "$(STAGE_CHECK)" ]; then \
+	  echo "$(1): inputs changed, stage would run"; \
 	else \
 	  rm -f $(STAMPS)/$(1); \
 	  start=$$(date +%s); \
@@ -227,20 +251,28 @@ eco1: swap
 	$(call stage,eco1,$(ECO1_IN),$(SWAP_OUT),$(ECO1_OUT),$(ECO1_RUN),rm -f $(addprefix $(RESULTS)/,$(ECO1_OUT)))
 
 # HAND-OFF VIEWS
-# Every view is taken afresh from the results of the threshold swap, the last stage,
-# whenever it is asked for, because file dates in build/ mean nothing.
-VIEWS    := $(CURDIR)/build/views
+# Every view is taken afresh from the final database whenever it is asked
+# for, because file dates in build/ mean nothing. The release's views go to
+# build/views and the grade's to build/views_1250.
 # FINAL names the database that the views, the picture and the clock tree
-# check read: the threshold swap's by default, 7_eco to take the ECO's, or
-# 6_final (make views FINAL=6_final) to take the routed design as it stood
-# before the ECO. 9_eco1 takes functional ECO 1 (see eco1-views).
-FINAL       ?= 8_swap
-FINAL_STAGE := $(if $(filter 6_final,$(FINAL)),finish,$(if $(filter 7_eco,$(FINAL)),eco,$(if $(filter 9_eco1,$(FINAL)),eco1,swap)))
+# check read, and FINAL_STAGES the stage that writes each one. The release's
+# is the threshold swap's (8_swap). 7_eco takes the ECO's, 6_final the
+# routed design as it stood before the ECO, and 9_eco1 functional ECO 1 (see
+# eco1-views). The grade's is 6_final.
+FINAL_STAGES := 6_final:finish 7_eco:eco 8_swap:swap 9_eco1:eco1
+FINAL_STAGE  := $(or $(patsubst $(FINAL):%,%,$(filter $(FINAL):%,$(FINAL_STAGES))),unknown-final)
 # VIEWS_ONLY=1 takes the final database from RESULTS and the clone list from
 # REPORTS as they stand and runs no stage of the flow, so that a copied
 # database can be judged (make views VIEWS_ONLY=1 RESULTS=... REPORTS=...).
 FINAL_DEPS  := $(if $(VIEWS_ONLY),,$(FINAL_STAGE))
 OPENROAD := openroad -no_init -no_splash -exit -threads 2
+
+.PHONY: unknown-final final
+unknown-final:
+	@echo "FINAL=$(FINAL) is not written by any stage ($(FINAL_STAGES))"; exit 1
+
+# The stage that writes FINAL, for the sign-off script.
+final: $(FINAL_STAGE)
 
 # A setting as the installed flow computes it for this design.
 flow_setting = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
@@ -268,17 +300,21 @@ spef: $(FINAL_DEPS)
 # therefore written out from the final database with every reference pin and
 # figure, read back in a fresh session that may source nothing, and timed at
 # SS against the committed file. Any difference in WNS, TNS, the failing
-# endpoints or hold fails the target.
+# endpoints or hold fails the target. The grade and the release share the
+# shift constraints.
+MODE_SDC_func  := $(SDC)
+MODE_SDC_shift := constraints/rtu_shift.sdc
+
 # $(1) mode
 define sdc_view
 	VIEWS_SLOW_LIBS="$(call flow_setting,SLOW_LIB_FILES)" VIEWS_FAST_LIBS="$(call flow_setting,FAST_LIB_FILES)" \
 	  VIEWS_ODB=$(RESULTS)/$(FINAL).odb VIEWS_SPEF=$(RESULTS)/$(FINAL).spef \
-	  VIEWS_SDC=$(CURDIR)/constraints/rtu_$(1).sdc VIEWS_OUT=$(VIEWS)/rtu_$(1).sdc \
+	  VIEWS_SDC=$(CURDIR)/$(MODE_SDC_$(1)) VIEWS_OUT=$(VIEWS)/rtu_$(1).sdc \
 	  $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS)/logs/sdc_$(1).log
 	VIEWS_STANDALONE=1 VIEWS_SDC=$(VIEWS)/rtu_$(1).sdc VIEWS_LIBS="$(call flow_setting,SLOW_LIB_FILES)" \
 	  VIEWS_ODB=$(RESULTS)/$(FINAL).odb VIEWS_SPEF=$(RESULTS)/$(FINAL).spef \
 	  $(OPENROAD) flow/views_sdc_check.tcl 2>&1 | tee $(VIEWS)/logs/sdc_$(1)_written.log
-	VIEWS_SDC=$(CURDIR)/constraints/rtu_$(1).sdc VIEWS_LIBS="$(call flow_setting,SLOW_LIB_FILES)" \
+	VIEWS_SDC=$(CURDIR)/$(MODE_SDC_$(1)) VIEWS_LIBS="$(call flow_setting,SLOW_LIB_FILES)" \
 	  VIEWS_ODB=$(RESULTS)/$(FINAL).odb VIEWS_SPEF=$(RESULTS)/$(FINAL).spef \
 	  $(OPENROAD) flow/views_sdc_check.tcl 2>&1 | tee $(VIEWS)/logs/sdc_$(1)_committed.log
 	@written=$$(sed -n 's/^timing [^:]*: //p' $(VIEWS)/logs/sdc_$(1)_written.log); \
@@ -308,7 +344,7 @@ lef: $(FINAL_DEPS)
 define timing_model
 	VIEWS_CORNER=$(1) VIEWS_LIBS="$(call flow_setting,$(2))" \
 	  VIEWS_ODB=$(RESULTS)/$(FINAL).odb VIEWS_SPEF=$(RESULTS)/$(FINAL).spef \
-	  VIEWS_SDC=$(CURDIR)/constraints/rtu_func.sdc VIEWS_LIB=$(VIEWS)/rtu_$(1).lib \
+	  VIEWS_SDC=$(CURDIR)/$(SDC) VIEWS_LIB=$(VIEWS)/rtu_$(1).lib \
 	  $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(VIEWS)/logs/lib_$(1).log
 endef
 
@@ -320,16 +356,17 @@ lib: $(FINAL_DEPS)
 # STAGE TABLE AND CLONE REPORT
 # Both are taken whole from the final database at SS with its parasitics.
 # The stage table fails only on a stage under the floor.
+STAGE_TABLE_ENV := STAGE_SDC=$(CURDIR)/$(SDC) STAGE_FLOOR_PS=$(STAGE_FLOOR_PS) STAGE_PLANNING_PS=$(STAGE_PLANNING_PS)
 stage-table: $(FINAL_DEPS)
 	@mkdir -p $(VIEWS)/logs
 	RESULTS_DIR=$(RESULTS) STAGE_ODB=$(RESULTS)/$(FINAL).odb STAGE_SPEF=$(RESULTS)/$(FINAL).spef \
-	  STAGE_OUT=$(VIEWS)/stage_table.txt \
+	  STAGE_OUT=$(VIEWS)/stage_table.txt $(STAGE_TABLE_ENV) \
 	  $(OPENROAD) scripts/stage_table.tcl 2>&1 | tee $(VIEWS)/logs/stage_table.log
 
 clones: $(FINAL_DEPS)
 	@mkdir -p $(VIEWS)/logs
 	VIEWS_LIBS="$(call flow_setting,SLOW_LIB_FILES)" VIEWS_ODB=$(RESULTS)/$(FINAL).odb \
-	  VIEWS_SPEF=$(RESULTS)/$(FINAL).spef VIEWS_SDC=$(CURDIR)/constraints/rtu_func.sdc \
+	  VIEWS_SPEF=$(RESULTS)/$(FINAL).spef VIEWS_SDC=$(CURDIR)/$(SDC) \
 	  VIEWS_CLONES=$(REPORTS)/clones.tsv VIEWS_OUT=$(VIEWS)/clones.txt \
 	  $(OPENROAD) flow/views_clones.tcl 2>&1 | tee $(VIEWS)/logs/clones.log
 
@@ -365,23 +402,43 @@ signoff-eco1: eco1-src
 	  --synth $(ECO1_WORK)/results/asap7/rtu/base/1_2_yosys.v \
 	  $(if $(SIGNOFF_ARGS),--signoff-args "$(SIGNOFF_ARGS)")
 
+# The grade's sign-off runs make again with GRADE=1250, so that the build,
+# the views and every check take the grade's folders, constraints and
+# limits. Its views are compared with release 1.2's, which are written from
+# 9_eco1 without running a stage. The LEF must not differ. The timing
+# models differ in delay at the grade's period, so their arcs and delays
+# are reported and not judged.
+.PHONY: signoff-1250
+ifeq ($(GRADE),1250)
+signoff-1250: g1250-src
+	bash flow/signoff.sh --grade 1250 --config signoff/rtu_1250.toml --results $(RESULTS) --final $(FINAL) \
+	  --summary build/signoff_1250_summary.txt --checks build/signoff_1250_checks --views build/views_1250 \
+	  --base-views build/views_eco1 --base-results $(CURDIR)/build/flow/results/asap7/rtu/base --base-final 9_eco1 \
+	  --liberty report --design design_1250.json --rtl $(G1250_SRC)/rtl \
+	  $(if $(SIGNOFF_ARGS),--signoff-args "$(SIGNOFF_ARGS)")
+else
+signoff-1250:
+	$(MAKE) --no-print-directory signoff-1250 GRADE=1250
+endif
+
 # CHECKS
 .PHONY: check-floorplan stage-table-placed fanout clock-tree
 check-floorplan: place
-	openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
+	RESULTS_DIR=$(RESULTS) openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
 
 # The placed database, timed on estimated wires and ideal clocks.
 stage-table-placed: place
-	openroad -no_init -no_splash -exit -threads 2 scripts/stage_table.tcl
+	RESULTS_DIR=$(RESULTS) $(STAGE_TABLE_ENV) openroad -no_init -no_splash -exit -threads 2 scripts/stage_table.tcl
 
 fanout: place
-	openroad -no_init -no_splash -exit -threads 2 scripts/check_fanout.tcl
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) openroad -no_init -no_splash -exit -threads 2 scripts/check_fanout.tcl
 
 # Each corner is timed in a session of its own, and both run before the
 # target fails.
 clock-tree: $(FINAL_DEPS)
 	@status=0; for corner in slow typical fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_TREE_ODB=$(RESULTS)/$(FINAL).odb openroad -no_init -no_splash -exit -threads 2 scripts/check_clock_tree.tcl || status=1; \
+	  CLOCK_CORNER=$$corner CLOCK_TREE_ODB=$(RESULTS)/$(FINAL).odb CLOCK_SDC=$(CURDIR)/$(SDC) RESULTS_DIR=$(RESULTS) \
+	    openroad -no_init -no_splash -exit -threads 2 scripts/check_clock_tree.tcl || status=1; \
 	done; exit $$status
 
 .PHONY: clean

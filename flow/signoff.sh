@@ -15,6 +15,10 @@ rtl=rtl
 synth=""
 checks=build/signoff_checks
 base_views=""
+base_results=""
+base_final=8_swap
+liberty=same
+grade=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --results)      results=$2; shift 2 ;;
@@ -30,6 +34,10 @@ while [ $# -gt 0 ]; do
     --synth)        synth=$2; shift 2 ;;
     --checks)       checks=$2; shift 2 ;;
     --base-views)   base_views=$2; shift 2 ;;
+    --base-results) base_results=$2; shift 2 ;;
+    --base-final)   base_final=$2; shift 2 ;;
+    --liberty)      liberty=$2; shift 2 ;;
+    --grade)        grade=$2; shift 2 ;;
     *)              echo "signoff: FAIL (unknown argument $1)"; exit 2 ;;
   esac
 done
@@ -64,6 +72,15 @@ if [ -n "$judge" ]; then
 fi
 
 reports=${results/\/results\//\/reports\/}
+base_results=${base_results:-$results}
+base_reports=${base_results/\/results\//\/reports\/}
+
+# Every make call takes the grade, so that its folders, constraints and
+# stage table limits apply. A grade's sign-off runs inside make GRADE=...,
+# which hands the setting down to every make below, so the base views are
+# written with GRADE set empty.
+grade_args=()
+[ -z "$grade" ] || grade_args=(GRADE="$grade")
 mkdir -p "$checks" "$(dirname "$summary")"
 : > "$summary"
 failed=0
@@ -98,11 +115,12 @@ step() {
 
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 git diff --quiet HEAD 2>/dev/null || commit="$commit with local changes"
-echo "commit $commit, results $results" | tee -a "$summary"
+echo "commit $commit, ${grade:+grade $grade, }results $results" | tee -a "$summary"
 
 # BUILD
 # make swap rebuilds every stage whose inputs differ from its stamp, which
-# in a clean checkout is every stage. The views need its results.
+# in a clean checkout is every stage. The views need its results. A grade
+# builds the stage that make lists as writing its final database.
 final_files=($final.odb $final.gds $final.v $final.spef)
 view_files=(rtu.gds rtu.lef rtu_ss.lib rtu_ff.lib rtu.v rtu.spef rtu_func.sdc rtu_shift.sdc
   sdc_readback.txt stage_table.txt clones.txt)
@@ -118,12 +136,13 @@ build_flow() {
   [ "$final" = 7_eco ] && stages=eco
   [ "$final" = 6_final ] && stages=finish
   [ "$final" = 9_eco1 ] && stages="eco1-synth eco1"
-  make --no-print-directory $stages && have_files "$results" "${final_files[@]}"
+  [ -z "$grade" ] || stages="final FINAL=$final"
+  make --no-print-directory "${grade_args[@]}" $stages && have_files "$results" "${final_files[@]}"
 }
 # The flow step has just built the final database, so the views take it as
 # it stands and run no stage again.
 build_views() {
-  make --no-print-directory views FINAL="$final" VIEWS_ONLY=1 RESULTS="$results" REPORTS="$reports" \
+  make --no-print-directory "${grade_args[@]}" views FINAL="$final" VIEWS_ONLY=1 RESULTS="$results" REPORTS="$reports" \
     VIEWS="$(pwd)/$views" && have_files "$views" "${view_files[@]}"
 }
 if [ "$build" -eq 0 ]; then
@@ -139,12 +158,14 @@ else
 fi
 
 # VIEW CHANGES
-# With --base-views, the views of release 1.1 (8_swap) are written there too,
-# and the two sets are compared: the LEF's pins and the Liberty arcs must
-# not differ.
+# With --base-views, the views of the base database (--base-final in
+# --base-results, release 1.1's 8_swap unless given) are written there too,
+# and the two sets are compared: the LEF's pins must not differ, nor the
+# Liberty arcs unless --liberty report is given.
 compare_views() {
-  make --no-print-directory views VIEWS_ONLY=1 RESULTS="$results" REPORTS="$reports" \
-    VIEWS="$(pwd)/$base_views" && python3 scripts/compare_views.py "$base_views" "$views"
+  make --no-print-directory GRADE= views FINAL="$base_final" VIEWS_ONLY=1 RESULTS="$base_results" \
+    REPORTS="$base_reports" VIEWS="$(pwd)/$base_views" &&
+    python3 scripts/compare_views.py --liberty "$liberty" "$base_views" "$views"
 }
 if [ -n "$base_views" ]; then
   if [ "$last" = PASS ]; then
@@ -174,13 +195,15 @@ step floorplan "FLOORPLAN CHECK PASSED" \
 # The stage table is timed again here, so that --checks-only judges it too.
 # It fails only on a stage under the floor and reports each stage's slack.
 step stage_table "STAGE TABLE PASSED" \
-  make --no-print-directory stage-table FINAL="$final" VIEWS_ONLY=1 RESULTS="$results" VIEWS="$(pwd)/$views"
+  make --no-print-directory "${grade_args[@]}" stage-table FINAL="$final" VIEWS_ONLY=1 RESULTS="$results" \
+  VIEWS="$(pwd)/$views"
 step fanout "FANOUT CHECK PASSED" \
   env RESULTS_DIR="$results" REPORTS_DIR="$reports" PLACED_ODB="$results/$final.odb" \
   openroad -no_init -no_splash -exit -threads 2 scripts/check_fanout.tcl
 # The clock tree check times each corner in a session of its own and fails
 # the target when any corner fails.
-step clock_tree "" make --no-print-directory clock-tree FINAL="$final" VIEWS_ONLY=1 RESULTS="$results"
+step clock_tree "" make --no-print-directory "${grade_args[@]}" clock-tree FINAL="$final" VIEWS_ONLY=1 \
+  RESULTS="$results"
 step scan_shift "check_scan_shift: PASS" \
   bash scripts/check_scan_shift.sh "$results/$final.odb" --out "$checks/scan_shift"
 step vt_mix "check_vt_mix: PASS" \

@@ -25,6 +25,7 @@ command -v python3 >/dev/null || fail "python3 not found"
 [ -f "$design" ] || fail "$design not found"
 
 # FILE LIST FROM DESIGN.JSON
+# Each run's plusargs follow the top-level lines, one run a line.
 mapfile -t bench < <(python3 - "$design" <<'EOF'
 import json
 import sys
@@ -35,19 +36,44 @@ print(bench.get("timescale") or "1ns/1ps")
 print(design["clocks"][0]["period_ns"])
 print(" ".join(design["files"]))
 print(" ".join(bench["files"]))
-print(" ".join(p.lstrip("+") for p in bench["plusargs"]))
+for plusargs in bench["plusargs"]:
+    print(plusargs)
 EOF
 ) || fail "$design could not be read"
-[ ${#bench[@]} -eq 6 ] || fail "$design lacks a bench entry"
+[ ${#bench[@]} -gt 5 ] || fail "$design lacks a bench entry"
 top=${bench[0]}
 timescale=${bench[1]}
 period_ns=${bench[2]}
 read -r -a design_files <<< "${bench[3]}"
 read -r -a bench_files <<< "${bench[4]}"
-read -r -a listed_runs <<< "${bench[5]}"
+listed_runs=("${bench[@]:5}")
 
+# With LANES = 4 the cost comes 9 edges later than with 8. The testbench adds
+# that to its own latency but not to a +latency given to it, so a run that
+# the design file gives a latency gets that latency plus 9.
+lanes4_extra=9
+declare -A run_args
 for run in "${runs[@]}"; do
-  [[ " ${listed_runs[*]} " == *" test=$run "* ]] || fail "$design lists no run test=$run"
+  for plusargs in "${listed_runs[@]}"; do
+    read -r -a words <<< "$plusargs"
+    [ "${words[0]}" = "+test=$run" ] || continue
+    args=()
+    for word in "${words[@]}"; do
+      case "$word" in
+        +latency=*)
+          latency=${word#+latency=}
+          [[ $latency =~ ^[0-9]+$ ]] || fail "$design gives run $run the latency '$latency'"
+          args+=("+latency=$((latency + lanes4_extra))")
+          ;;
+        *)
+          args+=("$word")
+          ;;
+      esac
+    done
+    run_args[$run]="${args[*]}"
+    break
+  done
+  [ -n "${run_args[$run]:-}" ] || fail "$design lists no run +test=$run"
 done
 
 # LANES = 4 COPY OF THE TOP
@@ -91,7 +117,9 @@ failed=()
 for run in "${runs[@]}"; do
   log="$out_dir/$run.log"
   status=0
-  timeout 600 "$out_dir/obj/bench" "+test=$run" +lanes=4 "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
+  read -r -a args <<< "${run_args[$run]}"
+  echo "plusargs ${args[*]} +lanes=4 +period_ns=$period_ns" > "$log"
+  timeout 600 "$out_dir/obj/bench" "${args[@]}" +lanes=4 "+period_ns=$period_ns" >> "$log" 2>&1 || status=$?
   last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -n 1 || true)
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     echo "run $run: PASS"
