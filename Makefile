@@ -56,7 +56,8 @@ RTL            := $(sort $(wildcard rtl/*.sv))
 G1250_SRC      := build/g1250/src
 ifeq ($(GRADE),1250)
 RTL            := $(addprefix $(G1250_SRC)/,$(RTL))
-GRADE_ORFS      = VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))" ABC_CLOCK_PERIOD_IN_PS=800
+GRADE_ORFS      = VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))" ABC_CLOCK_PERIOD_IN_PS=800 \
+	POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/place_post_1250.tcl
 # SYNTH_SOURCES= on the command line takes build/g1250/src as it stands. A
 # caller that reads the assembled sources while the flow runs (CI) needs it,
 # because g1250-src removes and writes them again.
@@ -68,6 +69,9 @@ FLOORPLAN_IN   := $(COMMON) flow/floorplan.mk flow/pins.tcl \
 	flow/macros.tcl flow/fences.tcl flow/pdn.tcl
 PLACE_IN       := $(COMMON) flow/place.mk flow/place_post.tcl flow/clone.tcl flow/scan_stitch.tcl flow/spares.tcl \
 	flow/place_repair.tcl flow/clone_report.tcl flow/place_done.tcl flow/supplies.tcl
+ifeq ($(GRADE),1250)
+PLACE_IN       += flow/place_post_1250.tcl flow/clone_mend.tcl
+endif
 CTS_IN         := $(COMMON) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/corner_report.tcl flow/hold_mend.tcl
 GRT_IN         := $(COMMON) flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl flow/corner_report.tcl
 ROUTE_IN       := $(COMMON) flow/route.mk
