@@ -306,6 +306,24 @@ hold is the worse of SS and FF.
      - 0
      - 0 router violations; DRC and LVS pass; IR drop 1.27% and 1.26%; 0 cells added, moved or resized, 15 nets rerouted
      - 7888 um2 of cells, 59.5%
+   * - release 1.1's placed database at 800 ps (runs/grade_planning.rst)
+     - release 1.1's 3_place, the grade's constraints
+     - detailed placement, timed again
+     - -93.9
+     - -64868
+     - not judged
+     - not routed
+     - not routed
+     - release 1.1's
+   * - release 1.2's RTL built at 800 ps (runs/grade_planning.rst)
+     - b1d600b, GRADE=1250 with rtl_1250/ empty
+     - tree; global route stopped by hand
+     - -79.9 after the tree
+     - -14487
+     - +21.0 ps at SS, -0.4 ps at FF
+     - not routed
+     - not routed
+     - 13706 um2, 58% placed
 
 Records:
 
@@ -375,3 +393,9 @@ VIEWS_ONLY=1`` wrote it at commit ea1e9f7 (scripts/stage_table.tcl).
 Report excerpts from the placed design of commit cdb457a (built by .ci/run
 from a clean checkout in 16 minutes) are in stage_table.txt, clones.txt and
 fanout.txt, and layout_placed.png is its placed layout.
+
+grade_planning.rst: the release's RTL timed at 800 ps, on release 1.1's
+placed database and in a build through the tree, which decided the grade's
+nine stages; stage_table_release_800.txt is that database's stage table at
+800 ps (scripts/stage_table.tcl with STAGE_FLOOR_PS=480 and
+STAGE_PLANNING_PS=685).
