@@ -466,10 +466,20 @@ picture-final: $(FINAL_DEPS)
 FORMAL_DIR       ?= build/formal
 LOAD_MUTANT_TASK ?= prove
 
+# With GRADE=1250 the same proof reads the grade's assembled sources, whose
+# load unit and queue differ from the release's.
 .PHONY: prove-load-mutant
+ifeq ($(GRADE),1250)
+prove-load-mutant: $(SYNTH_SOURCES)
+	@mkdir -p $(FORMAL_DIR)
+	sed 's#^rtl/#$(G1250_SRC)/rtl/#' tests/formal/load_mutant.sby > $(FORMAL_DIR)/load_mutant_1250.sby
+	grep -q '^$(G1250_SRC)/rtl/rtu_load.sv' $(FORMAL_DIR)/load_mutant_1250.sby
+	sby -f -d $(FORMAL_DIR)/load_mutant_1250_$(LOAD_MUTANT_TASK) $(FORMAL_DIR)/load_mutant_1250.sby $(LOAD_MUTANT_TASK)
+else
 prove-load-mutant:
 	@mkdir -p $(FORMAL_DIR)
 	sby -f -d $(FORMAL_DIR)/load_mutant_$(LOAD_MUTANT_TASK) tests/formal/load_mutant.sby $(LOAD_MUTANT_TASK)
+endif
 
 # SCAN SHIFT
 .PHONY: scan-shift
