@@ -133,8 +133,10 @@ endef
 
 # STAGES
 .PHONY: synth floorplan place
+# ORFS writes ABC's target into clock_period.txt only when the file is
+# missing, so a rerun removes it first and a changed target takes effect.
 synth: $(SYNTH_SOURCES)
-	$(call stage,synth,$(SYNTH_IN),,$(SYNTH_OUT),do-yosys-canonicalize do-yosys do-1_synth)
+	$(call stage,synth,$(SYNTH_IN),,$(SYNTH_OUT),do-yosys-canonicalize do-yosys do-1_synth,rm -f $(RESULTS)/clock_period.txt)
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_IN),$(SYNTH_OUT),$(FLOORPLAN_OUT),do-floorplan,\

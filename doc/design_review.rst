@@ -446,7 +446,7 @@ run that will cover it.
    * - G6
      - The stage into the transpose buffer kept all of the release's last row stage (827 ps at 800 ps) and took the final compression as well, yet was planned at 640 ps. It had to lose at least 142 ps, and its write select had no copies.
      - high
-     - Row stage 1 finishes the carry-save tree and the carry of the four low bits that the shift drops, and the write select gets registered copies.
+     - The row side was re-cut so that the stage into the transpose buffer holds only the upper 11 bits of the final add and the write select: the stage before it finishes the carry-save tree and adds the low 9 bits. The write select got no copies.
      - the grade's placed stage table, with the stage into the transpose buffer within 480 to 685 ps
    * - G7
      - The cost stage kept the release's sum of 8 and 26-bit accumulate (714 ps at 800 ps), 29 ps over the ceiling. Useful skew cannot shorten the accumulator's own loop, and the cost register drives a port, so it can take at most 21 ps of skew, which still leaves 693 ps.
@@ -471,8 +471,8 @@ run that will cover it.
    * - G11
      - Register copies loaded from one source under one clock are merged by synthesis into one flop, and the buffer tree that they were to remove comes back.
      - medium
-     - The copies carry a keep attribute, and their count is checked in the synthesized netlist.
-     - a count of the copy flops in the grade's synthesized netlist
+     - A keep attribute did not stop the merge, so the selects are decoded one stage earlier into one-hot copies that differ in their inputs (the column read's copy for each byte of each element), or sit behind clock gates of their own (the blend's low residual bits). Their count was checked in the synthesized netlist while the RTL was written; no committed check counts them.
+     - the grade's placed stage table
    * - G12
      - The plan stated only the SRAM part of the IR drop. Scaled by the clock, with about 800 new flops, the margin left under 2% was not shown.
      - medium

@@ -795,9 +795,10 @@ the cost over five.
 Pipeline of the grade
 ~~~~~~~~~~~~~~~~~~~~~
 
-Edges are counted as for the release. The planned delay of each stage is the
-release's logic in it, from the placed release at 800 ps, with about 100 ps
-of flop overhead (clock to output and setup) for each stage.
+Edges are counted as for the release. The planned delay of each stage was
+the release's logic in it, from the placed release at 800 ps, with about
+100 ps of flop overhead for each stage. The cuts below are the ones built,
+after the review of the plan (Design review, G6 to G8).
 
 .. list-table::
    :header-rows: 1
@@ -811,48 +812,48 @@ of flop overhead (clock to output and setup) for each stage.
      - sweep next-state, address and bank select
      - no floor
    * - 0
-     - read bundle, with the shape term and position codes
-     - SRAM access; partition and size table lookup from the candidate registers
+     - read bundle; shape term and position codes in the weight unit
+     - SRAM access; partition and size table lookup from the sweep's candidate registers
      - no floor
    * - 1
-     - R (read data, one per side), weights
-     - bank select into R; per-lane weight from the registered shape term
+     - R (read data, one per side), blend source selects
+     - bank select into R; per-lane weight, decoded with the side into one-hot selects of the three blend rows and the extra term
      - no floor
    * - 2
-     - B1
-     - side select, blend, five-operand compression, low part of the residual add
+     - B1: low residual bits, both upper halves, carry
+     - blend rows, three levels of carry-save compression with the original, low 7-bit add and the upper add for either carry
      - 640
    * - 3
-     - B (residuals and their multiples)
-     - high part of the residual add, multiples by 9, 15 and 17
-     - 640
+     - row stage 1: eight carry-save vectors a row
+     - upper half select, multiples by 9, 15 and 17 in carry-select blocks, term select, two levels of compression
+     - 645
    * - 4
-     - row stage 1
-     - term select, carry-save tree to two vectors, carry of the low four bits
+     - row stage 2: two vectors, low 9 bits of the sum, carry
+     - four levels of compression, add of the low 9 bits
      - 645
    * - 5
      - transpose buffer
-     - 16-bit final add, write select (registered copies of tile phase and row)
+     - upper 11-bit add with the carry, write select
      - 645
    * - 6 to 13
-     - column stage 1
-     - column select (registered copies of the column index), low part of the multiples
+     - column stage 1: the column and its multiples
+     - one-hot column read (select copies per byte), multiples with prefix carries
      - 635
    * - 7 to 14
-     - column stage 2
-     - high part of the multiples, product terms, first carry-save levels
+     - column stage 2: four carry-save vectors a lane
+     - term select and compression to four vectors
      - 635
    * - 15
-     - column stage 3
-     - last carry-save levels, carry of the low bits, low part of the final add
+     - column stage 3: two vectors, low 14 bits of the rounded and negated sums
+     - last two levels of compression, low adds
      - 635
    * - 16
-     - column stage 4
-     - high part of the final add, absolute value, sum of 8 in carry-save form
+     - column stage 4: carry-save sums of four absolute values
+     - upper 11-bit adds, absolute value, first 4:2 level of the sum of 8
      - 635
    * - 17
      - cost register
-     - one 3:2 level with the accumulator, 26-bit add
+     - 4:2 level, 3:2 with the accumulator, 26-bit prefix add
      - 635
 
 - The partition and size table lookup (1,024 entries of 12 bits) moves one
@@ -861,13 +862,18 @@ of flop overhead (clock to output and setup) for each stage.
   registered with the read bundle and the weight stage keeps only the adds and
   the clip. In the release the two together missed 800 ps by 78 ps.
 - Partition index, kernel selects and tile phase still travel with the data,
-  one copy per pass. Where one register drives a select across every lane
-  (the side select of the blend, the write select and the column index of the
-  transpose buffer), the stage before it writes registered copies, one per
-  lane group, because the buffer tree of a single register took 100 to 290 ps
-  of the release's stages. Synthesis merges flops with equal inputs, so the
-  copies carry a keep attribute, and their count is checked in the
-  synthesized netlist.
+  one copy per pass. Where one register drove a select across every lane,
+  the select is decoded a stage earlier: the blend's side and weight into
+  one-hot source selects of 10 loads each, and the transpose read's column
+  index into one-hot selects with a copy for each byte of each element. The
+  buffer tree of a single register took 100 to 290 ps of the release's
+  stages. Synthesis merges flops with equal inputs even under a keep
+  attribute, so copies differ in their inputs or in their clock gate.
+- Synthesis ends with ABC on each module, and ABC rebuilds a hand-written
+  adder structure as a ripple wherever it can. The prefix carries of the
+  column pass and the cost are therefore kept level by level. Lowering ABC's
+  target from 800 ps to 680 ps gave the same placed stage table, and 450
+  and 300 ps the same cells by type, so the target stays at the period.
 - R stays one register per side at the macros' pin edge, loaded with the
   2:1 bank select only. At 800 ps the SRAM stage keeps more than 30 ps of
   placed slack, and nothing else is added to it.

@@ -4,7 +4,9 @@
 # the register that drives its D, and when that register is cloned later in
 # the round its old buffer is removed and the copy's D is left on a net with
 # no driver. Every copy must share D with the register that it was copied
-# from, so a copy whose D net differs is moved back onto the source's D net.
+# from, so a copy whose D net has no driver is moved onto the source's D
+# net. A copy on another driven net is left alone, because the cloning of
+# its driver may have given it a different copy of that driver.
 set block [ord::get_db_block]
 set mended 0
 dict for {copy source} $source_of {
@@ -14,7 +16,7 @@ dict for {copy source} $source_of {
   set copy_d [[$block findInst $copy] findITerm D]
   set source_net [[[$block findInst $source] findITerm D] getNet]
   set copy_net [$copy_d getNet]
-  if {$copy_net eq $source_net} {
+  if {$copy_net eq $source_net || ($copy_net ne "NULL" && [$copy_net getFirstOutput] ne "NULL")} {
     continue
   }
   $copy_d disconnect
@@ -26,16 +28,20 @@ dict for {copy source} $source_of {
 }
 utl::info FLW 944 "Moved the D pins of $mended register copies back onto their source's D net."
 
-# No signal net may be left with loads and no driver.
-set undriven {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
-    continue
+# No signal net may be left with loads and no driver. Cloning also leaves
+# a register's own SI on the output of a removed buffer, which stitching
+# then moves onto its chain, so the check runs once the chains exist.
+proc check_driven {} {
+  set undriven {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    if {[llength [$net getITerms]] && [$net getFirstOutput] eq "NULL"} {
+      lappend undriven [$net getName]
+    }
   }
-  if {[llength [$net getITerms]] && [$net getFirstOutput] eq "NULL"} {
-    lappend undriven [$net getName]
+  if {[llength $undriven]} {
+    utl::error FLW 945 "[llength $undriven] nets have loads and no driver after cloning and stitching: [lrange $undriven 0 9]"
   }
-}
-if {[llength $undriven]} {
-  utl::error FLW 945 "[llength $undriven] nets have loads and no driver after cloning: [lrange $undriven 0 9]"
 }
