@@ -429,8 +429,12 @@ endif
 
 # CHECKS
 .PHONY: check-floorplan stage-table-placed fanout clock-tree
+# The grade keeps the release's die, so its larger netlist starts at a higher
+# utilization than the release's 54%. Its bound leaves the placed figure
+# under the 64% that the check holds for both.
+FLOORPLAN_START_RANGE := $(if $(GRADE),52 58,52 56)
 check-floorplan: place
-	RESULTS_DIR=$(RESULTS) openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
+	RESULTS_DIR=$(RESULTS) FLOORPLAN_START_RANGE="$(FLOORPLAN_START_RANGE)" openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
 
 # The placed database, timed on estimated wires and ideal clocks.
 stage-table-placed: place

@@ -561,3 +561,44 @@ run's sign-off:
 Beyond them, the ``u_pass/pass_out_valid`` port path register lies 31.6 ps
 after the mean at SS against the 44.4 ps bar, and the SRAM clock pins reach
 64.2 ps of slew at SS, which the 60 ps limit (judged at TT) does not cover.
+
+1.25 GHz grade
+--------------
+
+A 1.25 GHz grade of the block is being built for the faster encoder pipe
+(Shortite-RTU specification, 1.25 GHz grade). It is not signed off, and no
+view of it is handed over yet. What it changes for the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Grade
+   * - ``core_clk`` at SS
+     - 889 ps
+     - 800 ps, same uncertainties
+   * - cost register after the last read
+     - 15 cycles
+     - 17 cycles
+   * - CU load inputs and ``cu_ready``
+     - 355 ps
+     - 319 ps
+   * - candidate inputs, ``cand_ready``, cost outputs
+     - 445 ps
+     - 400 ps
+   * - pass-through inputs and outputs
+     - 400 ps
+     - 360 ps
+   * - die, pins, pin order, macro places
+     - 197.424 x 124.2 um
+     - the same, and the abstract LEF's pins and size are compared with release 1.2's when the views are written
+   * - APB, resets, scan, throughput
+     -
+     - unchanged, with ECO 1's reset rules
+
+The grade's stages are balanced against the floor of 480 ps (60% of 800),
+so at 889 ps several of them would be under the release's floor of 533 ps.
+The grade is therefore signed off at 800 ps only, and it does not replace
+release 1.2 where the pipe runs at 1.125 GHz. The power at 1.25 GHz has
+not been measured yet.

@@ -82,7 +82,13 @@ set block [[$floorplan_db getChip] getBlock]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set start_utilization [expr {100.0 * [instance_area $block 0] / $core_area}]
-check {abs($start_utilization - 54.0) <= 2.0} [format "starting utilization %.1f%% (54 +- 2)" $start_utilization]
+set start_low 52.0
+set start_high 56.0
+if {[info exists ::env(FLOORPLAN_START_RANGE)]} {
+  lassign $::env(FLOORPLAN_START_RANGE) start_low start_high
+}
+check {$start_utilization >= $start_low && $start_utilization <= $start_high} \
+  [format "starting utilization %.1f%% (%.0f to %.0f)" $start_utilization $start_low $start_high]
 
 read_db $::env(PLACED_ODB)
 set db    [ord::get_db]

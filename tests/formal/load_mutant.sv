@@ -51,14 +51,12 @@ module load_mutant_proof (
   logic [6:0] sram_read_word, read_tag;
   logic [1:0] read_x, read_ciip_weight;
   logic [4:0] read_y;
-  logic [3:0] read_size;
-  logic [5:0] read_partition;
   logic [2:0] read_row;
 
   rtu_sweep #(.LANES(8)) u_sweep (.clk, .reset_n, .scan_en(1'b0), .head_valid, .head_side, .head_size,
     .head_desc, .queue_pop, .sram_read, .sram_read_side, .sram_read_word, .bank_done, .bank_done_side,
-    .bank_done_bank, .sweep_busy, .sweep_idle, .read_valid, .read_half, .read_side, .read_x, .read_y, .read_size,
-    .read_partition, .read_ciip, .read_ciip_weight, .read_tag, .read_row, .read_phase, .read_row_dst,
+    .bank_done_bank, .sweep_busy, .sweep_idle, .read_valid, .read_half, .read_side, .read_x, .read_y,
+    .read_ciip, .read_ciip_weight, .read_tag, .read_row, .read_phase, .read_row_dst,
     .read_col_dst, .read_first_tile, .read_last_tile);
 
   // STATE
