@@ -324,6 +324,15 @@ hold is the worse of SS and FF.
      - not routed
      - not routed
      - 13706 um2, 58% placed
+   * - grade, first integrated placement (runs/grade_rtl.rst)
+     - 8e4a68c, GRADE=1250
+     - detailed placement
+     - +8.7
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 13910 um2, 58.4%
 
 Records:
 
@@ -399,3 +408,7 @@ placed database and in a build through the tree, which decided the grade's
 nine stages; stage_table_release_800.txt is that database's stage table at
 800 ps (scripts/stage_table.tcl with STAGE_FLOOR_PS=480 and
 STAGE_PLANNING_PS=685).
+
+grade_rtl.rst: the grade's RTL side by side, its first integrated placement
+and the worst-case CI dry run; stage_table_1250_place1.txt is that
+placement's stage table (make stage-table-placed GRADE=1250).

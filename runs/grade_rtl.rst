@@ -1,0 +1,127 @@
+Grade RTL and its placement
+===========================
+
+The grade's RTL was written one side at a time, each side placed at 800 ps
+with the other side still the release's, and then integrated (commit
+cf86902). Each side was judged by its placed stage table (ideal clocks, the
+grade's constraints, floor 480 ps, planning figure 685 ps) and by the
+released testbench at ``+period_ns=0.8`` with the latency of its own cut.
+
+Row side and weights
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - R to B1
+     - to row stage 1
+     - to row stage 2
+     - to transpose (ps)
+   * - release's three stages at 800 ps
+     - 824
+     - 824
+     - 827 (one stage)
+     -
+   * - first four-stage cut
+     - 659
+     - 729
+     - 616
+     - 693
+   * - multiples in carry-select blocks, low residual bits copied behind their own gate, 9 low bits added in row stage 2
+     - 639
+     - 708
+     - 587
+     - 693
+
+The shape table lookup, registered from the sweep's candidate registers
+with the read bundle, went from -78 ps to +115 ps of placed slack, and the
+blend's side select, decoded with the weights into one-hot source selects,
+from -66 ps to +92 ps. Two things did not work as written: ABC rebuilt
+hand-written carry-select and split adds as ripples, and Yosys merged equal
+register copies despite a keep attribute.
+
+Column pass and cost
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - C1
+     - C2
+     - C3
+     - C4
+     - cost (ps)
+   * - release's four stages at 800 ps
+     - 813
+     - 817
+     - 738
+     - 714
+     -
+   * - first five-stage cut
+     - 737
+     - 654
+     - 612
+     - 664
+     - 728
+   * - prefix carries kept level by level, first 4:2 level of the sum in C4, select copies per byte
+     - 699
+     - 644
+     - 572
+     - 683
+     - 583
+
+The same RTL placed up to 40 ps apart from one run to the next while it was
+being changed, so differences of that size between rows mean little.
+
+Input ports
+-----------
+
+With the late accept moved onto clock-gate enables in the load unit and the
+queue, ``cand_valid`` went from +2.3 ps to +82.9 ps of placed slack, and
+every input port path of the grade's placement has at least +64 ps. A
+k-induction proof of a harness that runs the released and the new load unit
+and queue side by side (written for the change, not kept in the
+repository) showed every output and register equal with ``scan_en`` low, at
+LANES = 8 and 4. The proof of the surviving load mutant passes on the
+grade's sources (``make prove-load-mutant GRADE=1250``).
+
+Integrated placement
+--------------------
+
+``make place GRADE=1250`` at commit 8e4a68c (stage table in
+stage_table_1250_place1.txt):
+
+.. code-block:: text
+
+   1         227      690       51  ok >=480    over 685      u_buffer/r_data_side1[161]$_DFF_P_ -> u_blend/residual_low[3]$_DFF_P__clone1/D
+   2        1068      727       11  ok >=480    over 685      u_blend/residual_low[24]$_DFF_P__clone1 -> u_row/merges[4].vector[696]$_DFF_P_/D
+   5         578      710       30  ok >=480    over 685      u_transpose/read_select[167]$_DFF_P_ -> u_col/base[219]$_DFF_P_/D
+   8          66      725       13  ok >=480    over 685      u_col/third_rounded_carry[7]$_DFF_P_ -> u_col/coef_partial_inverted[59]$_DFF_P_/D
+   register depth from R to the cost register: 9
+
+Placed setup at SS is +8.7 ps (ideal clocks), so neither bar before the
+tree is met: four stages are over 685 ps, and five endpoint groups are
+under +20 ps. The design area is 13,910 um2, 56.5% of the core before
+placement and 58.4% after it, and SLVT is 24.6% of the cells. Lowering
+ABC's target from 800 ps to 680 ps gave the same placed stage table, and
+450 and 300 ps the same cells by type, so ABC's target is no lever here.
+
+Cloning left 27 nets with loads and no driver at the end of the round in an
+earlier placement of this RTL. Each held only a register's own SI on the
+output of a buffer that cloning had removed, and stitching moves every SI
+onto its chain, so the grade's check for undriven nets runs after the
+chains are stitched.
+
+CI dry run
+----------
+
+``.ci/run`` in a shallow clone of commit 8e4a68c with an empty HOME, where
+release 1.2's commit is not in the history, so that the releases' bench,
+coverage and mutant checks ran too (the worst case), beside the grade's own
+placement in the main checkout: 16 steps in 988 s, 14 passed. The grade's
+load mutant proof failed to elaborate, because its harness connected two
+sweep outputs that the grade no longer has, and the floorplan check held the
+grade to the release's starting utilization of 54 +- 2%. Both were fixed at
+commit 5407bbc.
