@@ -125,3 +125,31 @@ load mutant proof failed to elaborate, because its harness connected two
 sweep outputs that the grade no longer has, and the floorplan check held the
 grade to the release's starting utilization of 54 +- 2%. Both were fixed at
 commit 5407bbc.
+
+Tree and global route of the first placement
+--------------------------------------------
+
+``make grt GRADE=1250`` on that placement (commit 5407bbc, whose changes
+after 8e4a68c do not reach these stages):
+
+.. code-block:: text
+
+   tree before repair slow: setup WNS -63.9 ps TNS -1279 ps, hold WNS -50.1 ps TNS -19641 ps
+   tree after repair slow: setup WNS -6.9 ps TNS -8 ps, hold WNS 21.6 ps TNS 0 ps
+   tree after repair fast: setup WNS 168.2 ps TNS 0 ps, hold WNS 8.4 ps TNS 0 ps
+   tree after repair core_clk slow: 7169 registers, latency mean 385.8 ps, min 359.9 ps, max 420.5 ps, spread 60.5 ps
+   cts: done in 721 s
+   global route slow: setup WNS 0.2 ps TNS 0 ps, hold WNS 17.4 ps TNS 0 ps
+   global route fast: setup WNS 164.1 ps TNS 0 ps, hold WNS 10.0 ps TNS 0 ps
+   grt: done in 612 s
+
+Global route has no overflow (33.6% of the resources used, M2 at 58.9%).
+Setup at global route is +0.2 ps after its repair, against -31.6 ps for
+the release's rebuild at 889 ps (run record "Rebuild from an empty
+folder"), so the rule for starting detailed routing is met, and it was
+started on this database in a separate work folder while the RTL was cut
+again for the placement bars. The useful skew held six moves for the 1,320
+port path registers, which end within 18.9 ps of the mean at SS and FF,
+under the grade's 40 ps (Design review, G10). The spread of the core_clk
+registers after the tree is 60.5 ps, more than the 48 ps that the planning
+figure allows.
