@@ -413,10 +413,14 @@ module rtu_col_pass #(
   // The negated value has its own adder beside the sum, so that no increment
   // follows the add: -((s + c) >> 9) equals (~s + ~c + 513) >> 9. Both adds
   // are split at bit 14, and the low part of the negated sum can carry 2.
+  // The sign of the rounded sum is formed here for either low carry, so
+  // that the next stage selects it rather than waiting for its upper add.
   localparam int HIGH = WIDTH - SPLIT;
 
   logic [LANES-1:0][SPLIT-LOW-1:0] next_rounded_low;
   logic [LANES-1:0]                next_rounded_carry;
+  logic [LANES-1:0]                next_sign_without_carry;
+  logic [LANES-1:0]                next_sign_with_carry;
   logic [LANES-1:0][SPLIT-LOW-1:0] next_negated_low;
   logic [LANES-1:0][1:0]           next_negated_carry;
 
@@ -428,8 +432,16 @@ module rtu_col_pass #(
     logic [WIDTH-1:0] partial_carry;
     logic [SPLIT-1:0] sum_inverted;
     logic [SPLIT-1:0] carry_inverted;
+    logic [1:0][15:0] first_operand;
+    logic [1:0][15:0] second_operand;
+    logic [1:0][15:0] total;
     logic [SPLIT:0]   rounded;
     logic [SPLIT+1:0] negated;
+    logic [HIGH-1:0]  high_sum;
+    logic [HIGH-1:0]  high_carry;
+    logic [HIGH-1:0]  high_below_sign;
+    logic             high_propagate;
+    logic             sign_propagate;
 
     assign partial_sum = sum_of_three(second_vectors[lane][0], second_vectors[lane][1], second_vectors[lane][2]);
     assign partial_carry = carry_of_three(second_vectors[lane][0], second_vectors[lane][1], second_vectors[lane][2]);
@@ -437,12 +449,42 @@ module rtu_col_pass #(
     assign tree_carry[lane] = carry_of_three(partial_sum, partial_carry, second_vectors[lane][3]);
     assign sum_inverted = ~tree_sum[lane][SPLIT-1:0];
     assign carry_inverted = ~tree_carry[lane][SPLIT-1:0];
-    assign rounded = (SPLIT + 1)'(tree_sum[lane][SPLIT-1:0]) + (SPLIT + 1)'(tree_carry[lane][SPLIT-1:0]);
-    assign negated = (SPLIT + 2)'(sum_inverted) + (SPLIT + 2)'(carry_inverted) + (SPLIT + 2)'(513);
+    assign first_operand = {16'(sum_of_three(WIDTH'(sum_inverted), WIDTH'(carry_inverted), WIDTH'(513))), 16'(tree_sum[lane][SPLIT-1:0])};
+    assign second_operand = {16'(carry_of_three(WIDTH'(sum_inverted), WIDTH'(carry_inverted), WIDTH'(513))), 16'(tree_carry[lane][SPLIT-1:0])};
+
+    // Kogge-Stone carries, kept level by level as in the first stage
+    for (genvar index = 0; index < 2; index++) begin : adders
+      logic [15:0]                 propagate;
+      (* keep *) logic [4:0][15:0] span_generate;
+      (* keep *) logic [4:0][15:0] span_propagate;
+
+      assign propagate = first_operand[index] ^ second_operand[index];
+      assign span_generate[0] = first_operand[index] & second_operand[index];
+      assign span_propagate[0] = propagate;
+
+      for (genvar level = 0; level < 4; level++) begin : levels
+        assign span_generate[level + 1] = span_generate[level] | (span_propagate[level] & (span_generate[level] << (1 << level)));
+        assign span_propagate[level + 1] = span_propagate[level] & ~(~span_propagate[level] << (1 << level));
+      end
+
+      assign total[index] = propagate ^ {span_generate[4][14:0], 1'b0};
+    end
+
+    assign rounded = total[0][SPLIT:0];
+    assign negated = total[1][SPLIT+1:0];
     assign next_rounded_low[lane] = rounded[SPLIT-1:LOW];
     assign next_rounded_carry[lane] = rounded[SPLIT];
     assign next_negated_low[lane] = negated[SPLIT-1:LOW];
     assign next_negated_carry[lane] = negated[SPLIT+1:SPLIT];
+
+    // Sign of the rounded sum
+    assign high_sum = tree_sum[lane][WIDTH-1:SPLIT];
+    assign high_carry = tree_carry[lane][WIDTH-1:SPLIT];
+    assign high_below_sign = HIGH'(high_sum[HIGH-2:0]) + HIGH'(high_carry[HIGH-2:0]);
+    assign high_propagate = &(high_sum[HIGH-2:0] ^ high_carry[HIGH-2:0]);
+    assign sign_propagate = high_sum[HIGH-1] ^ high_carry[HIGH-1];
+    assign next_sign_without_carry[lane] = sign_propagate ^ high_below_sign[HIGH-1];
+    assign next_sign_with_carry[lane] = sign_propagate ^ (high_below_sign[HIGH-1] | high_propagate);
   end
 
   logic                            third_clock;
@@ -454,6 +496,8 @@ module rtu_col_pass #(
   logic [LANES-1:0][HIGH-1:0]      third_carry;
   logic [LANES-1:0][SPLIT-LOW-1:0] third_rounded_low;
   logic [LANES-1:0]                third_rounded_carry;
+  logic [LANES-1:0]                third_sign_without_carry;
+  logic [LANES-1:0]                third_sign_with_carry;
   logic [LANES-1:0][SPLIT-LOW-1:0] third_negated_low;
   logic [LANES-1:0][1:0]           third_negated_carry;
 
@@ -482,6 +526,8 @@ module rtu_col_pass #(
   always_ff @(posedge third_clock) begin
     third_rounded_low <= next_rounded_low;
     third_rounded_carry <= next_rounded_carry;
+    third_sign_without_carry <= next_sign_without_carry;
+    third_sign_with_carry <= next_sign_with_carry;
     third_negated_low <= next_negated_low;
     third_negated_carry <= next_negated_carry;
     third_first <= second_first;
@@ -491,11 +537,11 @@ module rtu_col_pass #(
 
   // STAGE 4: HIGH PART, ABSOLUTE VALUE AND FIRST LEVEL OF THE SUM
   // The negated sum takes a carry of up to 2 from its low part, so its
-  // operands pass one 3:2 level before the add. That level runs while the
-  // sign of the rounded sum is spread to the selects.
+  // operands pass one 3:2 level before the add.
   logic [LANES-1:0][15:0] next_abs;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : results
+    logic                sign;
     logic [WIDTH-1:0]    sum_inverted;
     logic [WIDTH-1:0]    carry_inverted;
     logic [WIDTH-1:0]    negated_carry;
@@ -508,6 +554,7 @@ module rtu_col_pass #(
     logic [HIGH-1:0]     rounded;
     logic [HIGH-1:0]     negated;
 
+    assign sign = third_rounded_carry[lane] ? third_sign_with_carry[lane] : third_sign_without_carry[lane];
     assign sum_inverted = WIDTH'(~third_sum[lane]);
     assign carry_inverted = WIDTH'(~third_carry[lane]);
     assign negated_carry = WIDTH'(third_negated_carry[lane]);
@@ -537,7 +584,7 @@ module rtu_col_pass #(
 
     assign rounded = total[0][HIGH-1:0];
     assign negated = total[1][HIGH-1:0];
-    assign next_abs[lane] = rounded[HIGH-1] ? {negated, third_negated_low[lane]} : {rounded, third_rounded_low[lane]};
+    assign next_abs[lane] = sign ? {negated, third_negated_low[lane]} : {rounded, third_rounded_low[lane]};
   end
 
   // Each group of four absolute values leaves as a sum and a carry vector.

@@ -135,16 +135,17 @@ module rtu_transpose #(
 
   // READ SELECTS
   // The column select is decoded a cycle ahead into one-hot lines, with one
-  // copy of the lines for each byte of each element of the column, so that a
-  // line drives only the 8 gates of its byte. An index decoded behind its
+  // copy of the lines for each nibble of each element of the column, so that
+  // a line drives only the 4 gates of its nibble. An index decoded behind its
   // register drove 128 multiplexers through a buffer tree that took a third
-  // of the cycle. The keep attribute stops synthesis from merging the copies.
+  // of the cycle, and a copy for each byte still needed a buffer behind its
+  // flop. The keep attribute stops synthesis from merging the copies.
   // Line [1][k] reads entry[k][element], and line [0][k] reads
   // entry[element][k].
-  logic [7:0][1:0][1:0][7:0] read_select;
+  logic [7:0][3:0][1:0][7:0] read_select;
 
   for (genvar element = 0; element < 8; element++) begin : select_copies
-    for (genvar part = 0; part < 2; part++) begin : bytes
+    for (genvar part = 0; part < 4; part++) begin : nibbles
       (* keep *)
       always_ff @(posedge step_clock) begin
         for (int index = 0; index < 8; index++) begin
@@ -158,13 +159,13 @@ module rtu_transpose #(
   // COLUMN READ
   // Read without a register, because the column pass multiplies in the same cycle.
   for (genvar element = 0; element < 8; element++) begin : reads
-    for (genvar part = 0; part < 2; part++) begin : bytes
+    for (genvar part = 0; part < 4; part++) begin : nibbles
       always_comb begin
-        column_data[element][8 * part +: 8] = '0;
+        column_data[element][4 * part +: 4] = '0;
         for (int index = 0; index < 8; index++) begin
-          column_data[element][8 * part +: 8] = column_data[element][8 * part +: 8]
-                                            | ({8{read_select[element][part][1][index]}} & entry[index][element][8 * part +: 8])
-                                            | ({8{read_select[element][part][0][index]}} & entry[element][index][8 * part +: 8]);
+          column_data[element][4 * part +: 4] = column_data[element][4 * part +: 4]
+                                            | ({4{read_select[element][part][1][index]}} & entry[index][element][4 * part +: 4])
+                                            | ({4{read_select[element][part][0][index]}} & entry[element][index][4 * part +: 4]);
         end
       end
     end
