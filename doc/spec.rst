@@ -837,15 +837,15 @@ after the review of the plan (Design review, G6 to G8).
      - 645
    * - 6 to 13
      - column stage 1: the column and its multiples
-     - one-hot column read (select copies per byte), multiples with prefix carries
+     - one-hot column read (a select copy for every 4 bits of an element), multiples with prefix carries
      - 635
    * - 7 to 14
      - column stage 2: four carry-save vectors a lane
      - term select and compression to four vectors
      - 635
    * - 15
-     - column stage 3: two vectors, low 14 bits of the rounded and negated sums
-     - last two levels of compression, low adds
+     - column stage 3: two vectors, low 14 bits of the rounded and negated sums, the rounded sum's sign for either low carry
+     - last two levels of compression, low adds with kept prefix carries
      - 635
    * - 16
      - column stage 4: carry-save sums of four absolute values
@@ -865,7 +865,7 @@ after the review of the plan (Design review, G6 to G8).
   one copy per pass. Where one register drove a select across every lane,
   the select is decoded a stage earlier: the blend's side and weight into
   one-hot source selects of 10 loads each, and the transpose read's column
-  index into one-hot selects with a copy for each byte of each element. The
+  index into one-hot selects with a copy for every 4 bits of each element. The
   buffer tree of a single register took 100 to 290 ps of the release's
   stages. Synthesis merges flops with equal inputs even under a keep
   attribute, so copies differ in their inputs or in their clock gate.

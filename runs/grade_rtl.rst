@@ -153,3 +153,71 @@ port path registers, which end within 18.9 ps of the mean at SS and FF,
 under the grade's 40 ps (Design review, G10). The spread of the core_clk
 registers after the tree is 60.5 ps, more than the 48 ps that the planning
 figure allows.
+
+Second cut for the placement bars
+---------------------------------
+
+Both sides were cut again on the integrated RTL, each placed in a work
+folder of its own (placement came out the same at 2, 3, 4 and 8 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (ps)
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - first integrated placement (commit 8e4a68c)
+     - 690
+     - 727
+     - 623
+     - 665
+     - 710
+     - 674
+     - 626
+     - 725
+     - 574
+   * - row side cut again (not adopted)
+     - 665
+     - 725
+     - 665
+     - 691
+     - 734
+     - 654
+     - 612
+     - 669
+     - 575
+   * - column side cut again (commit ce184d9)
+     - 682
+     - 690
+     - 608
+     - 682
+     - 694
+     - 628
+     - 555
+     - 650
+     - 553
+
+The row side's second cut moved one compression level out of row stage 1,
+widened the kept-prefix low add of row stage 2 to 11 bits and took the
+shape lookup over two cycles. It mended stage 1 and the lookup path
+(+130 ps), but left stage 2 at 725 ps, put stage 4 at 691 ps and added
+2,500 cells, so it was not adopted. The column side's second cut copied
+the read selects for every 4 bits of an element, formed the rounded sum's
+sign in column stage 3 for both low carries and gave stage 3's low adds
+kept prefix carries: stage 8 went from 725 to 650 ps and stage 5 from 710
+to 694 ps, for 4,191 more cells (61,804 synthesized, 28.8% SLVT; the limit
+of 28% is judged on the placed cells, 24.6% in the first placement) and
+59.4% placed. Its stage table is in stage_table_1250_place2.txt. Stages 2
+and 5, at 690 and 694 ps, are still over 685 ps, so the bars before the
+tree are still not met; the worst stage-table slack is +46 ps on ideal
+clocks.
+
+The detailed route started on the first placement (commit 5407bbc) is of
+the RTL before this cut.

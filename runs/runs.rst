@@ -333,6 +333,24 @@ hold is the worse of SS and FF.
      - not routed
      - not routed
      - 13910 um2, 58.4%
+   * - grade, first placement's tree and global route (runs/grade_rtl.rst)
+     - 5407bbc, GRADE=1250
+     - global route
+     - +0.2
+     - 0
+     - +17.4 ps at SS, +10.0 ps at FF
+     - 0
+     - not routed
+     - 13910 um2 placed
+   * - grade, column side cut again (runs/grade_rtl.rst)
+     - ce184d9 (placed in a work folder of its own)
+     - detailed placement
+     - +46 on the stage table's paths; whole design not timed
+     - not timed
+     - not judged
+     - not routed
+     - not routed
+     - 14161 um2, 59.4%
 
 Records:
 
@@ -411,4 +429,6 @@ STAGE_PLANNING_PS=685).
 
 grade_rtl.rst: the grade's RTL side by side, its first integrated placement
 and the worst-case CI dry run; stage_table_1250_place1.txt is that
-placement's stage table (make stage-table-placed GRADE=1250).
+placement's stage table (make stage-table-placed GRADE=1250), and
+stage_table_1250_place2.txt that of the column side's second cut
+(scripts/stage_table.tcl on its placed database).
