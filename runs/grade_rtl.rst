@@ -221,3 +221,17 @@ clocks.
 
 The detailed route started on the first placement (commit 5407bbc) is of
 the RTL before this cut.
+
+Before landing
+--------------
+
+``.ci/run`` in a shallow clone of commit ce184d9 with an empty HOME (the
+worst case, every configuration's checks) passed all 16 steps in 1270 s,
+beside the grade's detailed route on 14 threads and release 1.2's sign-off
+run. Its placement of the grade, at 8 threads, gave the same stage table as
+stage_table_1250_place2.txt. ``make signoff-eco1 SIGNOFF_ARGS="-j 4"`` in a
+clean clone of the main checkout at commit 50ba69e, beside the grade's
+work, ended in SIGNOFF PASS at ``rtu_eco1`` (30 passed, the record check
+against runs/signoff.csv among them) with every project check passing, so
+release 1.2 still signs off with the changed Makefile and scripts. Release
+1.1's own ``make signoff`` was not run again.
