@@ -57,7 +57,7 @@ G1250_SRC      := build/g1250/src
 ifeq ($(GRADE),1250)
 RTL            := $(addprefix $(G1250_SRC)/,$(RTL))
 GRADE_ORFS      = VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))" ABC_CLOCK_PERIOD_IN_PS=800 \
-	POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/place_post_1250.tcl
+	POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/place_post_1250.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pre_grt_1250.tcl
 # SYNTH_SOURCES= on the command line takes build/g1250/src as it stands. A
 # caller that reads the assembled sources while the flow runs (CI) needs it,
 # because g1250-src removes and writes them again.
@@ -74,6 +74,9 @@ PLACE_IN       += flow/place_post_1250.tcl flow/clone_mend.tcl
 endif
 CTS_IN         := $(COMMON) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/corner_report.tcl flow/hold_mend.tcl
 GRT_IN         := $(COMMON) flow/route.mk flow/pre_grt.tcl flow/post_grt.tcl flow/corner_report.tcl
+ifeq ($(GRADE),1250)
+GRT_IN         += flow/pre_grt_1250.tcl
+endif
 ROUTE_IN       := $(COMMON) flow/route.mk
 FINISH_IN      := $(COMMON) flow/finish.mk flow/final_corners.tcl flow/corner_report.tcl
 ECO_IN         := $(COMMON) flow/cts.mk flow/finish.mk flow/eco.tcl flow/eco_neighbours.tcl flow/eco_extract.tcl flow/supplies.tcl flow/hold_mend.tcl \
@@ -150,10 +153,11 @@ place: floorplan
 # The tree and global route take ten. Detailed routing, the finish and the
 # ECO (whose incremental route walks the whole die again) take fourteen: the
 # router's parallel passes are most of a run, and its memory grows with the
-# routed design rather than with the threads. Placement keeps the count that
-# CI uses.
+# routed design rather than with the threads. The grade's take twelve, which
+# leaves three cores for work beside its route. Placement keeps the count
+# that CI uses.
 cts grt: private CORES := 10
-route finish eco swap: private CORES := 14
+route finish eco swap: private CORES := $(if $(GRADE),12,14)
 eco1: private CORES := 8
 
 .PHONY: cts grt route finish eco swap
