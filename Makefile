@@ -21,7 +21,7 @@ STAGE_PLANNING_PS := 775
 else ifeq ($(GRADE),1250)
 SDC       ?= constraints/rtu_1250_func.sdc
 WORK    := $(CURDIR)/build/flow_1250
-FINAL     ?= 6_final
+FINAL     ?= 8_swap
 VIEWS     := $(CURDIR)/build/views_1250
 STAGE_FLOOR_PS    := 480
 STAGE_PLANNING_PS := 685
@@ -179,6 +179,15 @@ finish: route
 # behind. With nothing to repair, they are copies of the 6_final views. The
 # router's count of violations in 6_final is read from 5_route_drc.rpt.
 ECO_RUN := do-klayout_tech do-klayout run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+# The grade's ECO routes only the nets that it changes, in a scratch session
+# where every other net is held as special wiring, so that every other wire
+# stays as in 6_final (flow/eco_held.tcl). Its repairs and verdict are the
+# release's.
+ifeq ($(GRADE),1250)
+ECO_IN  := $(COMMON) flow/cts.mk flow/finish.mk flow/eco_held.tcl flow/eco_held_route.tcl flow/eco_splice.tcl \
+	flow/eco_neighbours.tcl flow/eco_extract.tcl flow/supplies.tcl flow/hold_mend.tcl flow/corner_report.tcl
+ECO_RUN := do-klayout_tech do-klayout run RUN_SCRIPT=$(CURDIR)/flow/eco_held.tcl RUN_LOG_NAME_STEM=7_eco
+endif
 eco: finish
 	$(call stage,eco,$(ECO_IN),$(FINISH_OUT),$(ECO_OUT),$(ECO_RUN),rm -f $(addprefix $(RESULTS)/,$(ECO_OUT)))
 
@@ -188,6 +197,12 @@ eco: finish
 # (flow/swap.tcl). Like the ECO, the stage removes its views first and
 # writes them only when no judged figure ends worse than in 7_eco.
 SWAP_RUN := do-klayout_tech do-klayout run RUN_SCRIPT=$(CURDIR)/flow/swap.tcl RUN_LOG_NAME_STEM=8_swap
+# The grade's swap times its setup at SS with the port budgets' reference
+# registers picked at SS alone, as sign-off picks them (flow/swap_1250.tcl).
+ifeq ($(GRADE),1250)
+SWAP_IN  += flow/swap_1250.tcl flow/views_sdc.tcl
+SWAP_RUN := do-klayout_tech do-klayout run RUN_SCRIPT=$(CURDIR)/flow/swap_1250.tcl RUN_LOG_NAME_STEM=8_swap
+endif
 swap: eco
 	$(call stage,swap,$(SWAP_IN),$(ECO_OUT),$(SWAP_OUT),$(SWAP_RUN),rm -f $(addprefix $(RESULTS)/,$(SWAP_OUT)))
 
@@ -268,7 +283,7 @@ eco1: swap
 # check read, and FINAL_STAGES the stage that writes each one. The release's
 # is the threshold swap's (8_swap). 7_eco takes the ECO's, 6_final the
 # routed design as it stood before the ECO, and 9_eco1 functional ECO 1 (see
-# eco1-views). The grade's is 6_final.
+# eco1-views). The grade's is 8_swap too, from its own ECO and swap.
 FINAL_STAGES := 6_final:finish 7_eco:eco 8_swap:swap 9_eco1:eco1
 FINAL_STAGE  := $(or $(patsubst $(FINAL):%,%,$(filter $(FINAL):%,$(FINAL_STAGES))),unknown-final)
 # VIEWS_ONLY=1 takes the final database from RESULTS and the clone list from
@@ -317,7 +332,7 @@ MODE_SDC_shift := constraints/rtu_shift.sdc
 
 # $(1) mode
 define sdc_view
-	VIEWS_SLOW_LIBS="$(call flow_setting,SLOW_LIB_FILES)" VIEWS_FAST_LIBS="$(call flow_setting,FAST_LIB_FILES)" \
+	VIEWS_SLOW_LIBS="$(call flow_setting,SLOW_LIB_FILES)" \
 	  VIEWS_ODB=$(RESULTS)/$(FINAL).odb VIEWS_SPEF=$(RESULTS)/$(FINAL).spef \
 	  VIEWS_SDC=$(CURDIR)/$(MODE_SDC_$(1)) VIEWS_OUT=$(VIEWS)/rtu_$(1).sdc \
 	  $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS)/logs/sdc_$(1).log
@@ -424,7 +439,7 @@ signoff-1250: g1250-src
 	bash flow/signoff.sh --grade 1250 --config signoff/rtu_1250.toml --results $(RESULTS) --final $(FINAL) \
 	  --summary build/signoff_1250_summary.txt --checks build/signoff_1250_checks --views build/views_1250 \
 	  --base-views build/views_eco1 --base-results $(CURDIR)/build/flow/results/asap7/rtu/base --base-final 9_eco1 \
-	  --liberty report --design design_1250.json --rtl $(G1250_SRC)/rtl \
+	  --liberty report --design design_1250.json --rtl $(G1250_SRC)/rtl --floorplan-range "$(FLOORPLAN_START_RANGE)" \
 	  $(if $(SIGNOFF_ARGS),--signoff-args "$(SIGNOFF_ARGS)")
 else
 signoff-1250:

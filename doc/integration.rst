@@ -72,7 +72,7 @@ of shift setup.
      - the final database's extraction. The kit has one set of extraction rules, so one file serves SS and FF.
    * - constraints
      - ``rtu_func.sdc``, ``rtu_shift.sdc``
-     - written for each mode from the final database, with every reference pin and figure resolved, so that they stand alone and source nothing. Each is read back in a fresh session and timed at SS against the committed constraints, and any difference fails ``make views``.
+     - written for each mode from the final database with the slow corner loaded alone, with every reference pin and figure resolved, so that they stand alone and source nothing. Each is read back in a fresh session and timed at SS against the committed constraints, and any difference fails ``make views``. The committed constraints pick each corner's reference pin at that corner, so at FF the written file's pin can sit a few ps off the FF mean arrival.
 
 There is no model at the typical corner.
 

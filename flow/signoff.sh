@@ -19,6 +19,7 @@ base_results=""
 base_final=8_swap
 liberty=same
 grade=""
+floorplan_range=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --results)      results=$2; shift 2 ;;
@@ -38,6 +39,7 @@ while [ $# -gt 0 ]; do
     --base-final)   base_final=$2; shift 2 ;;
     --liberty)      liberty=$2; shift 2 ;;
     --grade)        grade=$2; shift 2 ;;
+    --floorplan-range) floorplan_range=$2; shift 2 ;;
     *)              echo "signoff: FAIL (unknown argument $1)"; exit 2 ;;
   esac
 done
@@ -190,8 +192,10 @@ fi
 # OWN CHECKS
 # The floorplan check runs on the placed database as CI runs it, since its
 # utilization counts every instance and the final database holds the filler.
+# --floorplan-range gives its bounds on the starting utilization, which
+# are the grade's own.
 step floorplan "FLOORPLAN CHECK PASSED" \
-  env RESULTS_DIR="$results" openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
+  env RESULTS_DIR="$results" ${floorplan_range:+FLOORPLAN_START_RANGE="$floorplan_range"} openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
 # The stage table is timed again here, so that --checks-only judges it too.
 # It fails only on a stage under the floor and reports each stage's slack.
 step stage_table "STAGE TABLE PASSED" \

@@ -144,7 +144,7 @@ reason = "The slave starts an access on apb_psel alone, ignores the protection t
 # the strap. The lists are printed by scripts/bump_sources.tcl from the
 # floorplan's straps.
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.8,latency=17"
 sources.VDD = [
   ["M9", 23.080, 17.0], ["M9", 23.080, 21.0], ["M9", 23.080, 25.0], ["M9", 23.080, 29.0], ["M9", 23.080, 33.0],
   ["M9", 29.080, 17.0], ["M9", 29.080, 21.0], ["M9", 29.080, 25.0], ["M9", 29.080, 29.0], ["M9", 29.080, 33.0],
