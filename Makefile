@@ -179,15 +179,6 @@ finish: route
 # behind. With nothing to repair, they are copies of the 6_final views. The
 # router's count of violations in 6_final is read from 5_route_drc.rpt.
 ECO_RUN := do-klayout_tech do-klayout run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
-# The grade's ECO routes only the nets that it changes, in a scratch session
-# where every other net is held as special wiring, so that every other wire
-# stays as in 6_final (flow/eco_held.tcl). Its repairs and verdict are the
-# release's.
-ifeq ($(GRADE),1250)
-ECO_IN  := $(COMMON) flow/cts.mk flow/finish.mk flow/eco_held.tcl flow/eco_held_route.tcl flow/eco_splice.tcl \
-	flow/eco_neighbours.tcl flow/eco_extract.tcl flow/supplies.tcl flow/hold_mend.tcl flow/corner_report.tcl
-ECO_RUN := do-klayout_tech do-klayout run RUN_SCRIPT=$(CURDIR)/flow/eco_held.tcl RUN_LOG_NAME_STEM=7_eco
-endif
 eco: finish
 	$(call stage,eco,$(ECO_IN),$(FINISH_OUT),$(ECO_OUT),$(ECO_RUN),rm -f $(addprefix $(RESULTS)/,$(ECO_OUT)))
 
