@@ -125,3 +125,87 @@ upsized the drivers that the first route's worst paths lacked.
      - 71.8
 
 The finished design is 14,977 um2 (63% of the core).
+
+First sign-off run of 6_final
+-----------------------------
+
+``make signoff-1250 SIGNOFF_ARGS="-j 8"`` in a clean clone of commit
+721eefc, with the flow folders linked to the cache (every stage kept), ended
+in SIGNOFF FAIL at ``rtu_1250``: 24 checks passed (lvs, drc, equiv, bench,
+gatesim, coverage and mutants among them) and five failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding
+     - Fix
+   * - slack
+     - setup at SS -2.5 ps, ``cand_valid`` to the enable of
+       ``u_load/g_bank[1].u_count_gate``, the only one of 23,742 endpoints
+     - ECO and swap
+   * - clocks
+     - clock-pin slew at TT 70.1 ps at ``u_queue/cand_ready_q`` (limit
+       60 ps), 3 pins over
+     - ECO
+   * - power, ir
+     - the configuration named the workload ``test=workload``, and the
+       grade's bench runs carry its plusargs
+     - ``test=workload,period_ns=0.8,latency=17``
+   * - record
+     - runs/signoff.csv has no row for ``rtu_1250``
+     - the release run records it
+
+Of the project's checks, the floorplan check failed on the release's
+bounds for the starting utilization (57.8% against 52 to 56%), because
+flow/signoff.sh passed it no bounds; it now takes the grade's (52 to 58%).
+The views failed their read-back: the written func constraints timed
+-4.5 ps and the committed ones -2.5 ps. Both were on the ``cand_valid``
+path. With both corners loaded, the constraints picked
+``u_row/stage_phase$_DFF_P__clone1`` as the reference register, and with the
+slow corner alone ``u_col/results[4].second_operand[6]``, as sign-off does.
+The written constraints now come from the slow corner alone
+(flow/views_sdc.tcl), and the grade's swap times setup with them
+(flow/swap_1250.tcl). The flow's own finish report had given +13.8 ps for
+the same database with both corners loaded.
+
+Held-wire ECO, not adopted
+--------------------------
+
+An ECO stage that routes only the changed nets, with every other net held as
+special wiring in a scratch session (as ECO 1 does), was written and run on
+this 6_final with 12 threads. Its repairs changed 202 cells: three clock pin
+buffers (``u_cost/reset`` copy 1 at 68.6 um from its driver,
+``u_sweep/read_side`` copy 1 at 64.7 um, ``u_pass/pass_out_valid`` at
+83.6 um), three slew buffers, one setup buffer and two resized cells, and 93
+hold buffers that took hold at FF from +4.0 to the flow's 10 ps margin.
+That left 200 nets to route, in two batches of 100 (245 and 264 s). The
+router's own check over the routed area then found new markers against the
+held wires in every round, mostly corner spacing and M2 shorts near the same
+spots, and the keepouts did not settle them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - New markers
+     - Keepouts after
+   * - 1
+     - 200
+     - 40
+     - 40
+   * - 2
+     - 32
+     - 20
+     - 60
+   * - 3
+     - 17
+     - 24
+     - 84
+
+The run was stopped in round 4. On the first route's 6_final at 3 threads
+the same stage had taken 1,090 and 1,028 s for its two batches of about 110
+nets, and its second round was killed for memory beside this route. The
+grade's ECO stage is therefore the release's (flow/eco.tcl), whose
+incremental route walks the whole die.
