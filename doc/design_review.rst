@@ -422,12 +422,12 @@ run that will cover it.
      - Eight stages under a planning figure taken as 800 ps leave the column stages 14 to 87 ps over, because what a stage may use at 800 ps is about 685 ps once uncertainty, OCV and skew are taken off.
      - high
      - Nine stages, four on the row side and five in the column pass with the cost, each planned between 480 and 685 ps.
-     - the grade's stage table at 800 ps on the placed and on the signed-off database
+     - the grade's stage table at 800 ps on the placed database: nine stages from 553 to 694 ps, none under the floor (run record "Grade RTL and its placement"); the signed-off database's table is still to come
    * - G2
      - A placed setup slack of -40 ps routes to about -57 ps and ends near -35 ps after the timing ECO and the threshold swap, as the release lost 17 ps to routing and won back 22 ps.
      - high
      - Placed setup at SS of at least +20 ps before the tree, with every stage that misses re-cut in the RTL first.
-     - the placement run's record, with the routed slack before any ECO beside it
+     - run record "Grade routes": placed setup +45.8 ps on ideal clocks at commit ce184d9; its 6_final before any ECO read +13.8 ps in the flow's report and -2.5 ps at sign-off, on one port path
    * - G3
      - The function checks of three configurations take CI past 20 minutes.
      - medium
@@ -462,12 +462,12 @@ run that will cover it.
      - The placement bar of +20 ps of ideal-clock slack still admits a stage of 717 ps, because it does not count skew. Such a stage ends near -22 ps once the tree's 45 ps are lost.
      - medium
      - Every stage of the placed stage table must also be at or under 685 ps before the tree is built.
-     - the placement run's record
+     - run record "Grade RTL and its placement": not met, stages 2 and 5 use 690 and 694 ps; the route met setup in the flow's report regardless (run record "Grade routes")
    * - G10
      - Port registers may lie 40 ps (5% of 800) from their clock's mean arrival. The release's useful skew moved such branches by up to 25 ps, and arrivals drifted 19 ps to the routed database, 44 ps in all.
      - medium
      - The window of 25 ps stays, because the clock scripts are shared with the release, whose stages must keep their inputs. The routed grade is judged against the 40 ps, and a branch that misses is moved by the grade's ECO stage.
-     - sign-off's port skew check on the routed grade
+     - sign-off's port skew check on the routed grade: passed on the second route's 6_final, 35.2 ps at SS against 40 ps (first sign-off run, run record "Grade routes")
    * - G11
      - Register copies loaded from one source under one clock are merged by synthesis into one flop, and the buffer tree that they were to remove comes back.
      - medium

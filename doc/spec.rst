@@ -903,8 +903,15 @@ registers only within 25 ps of the mean, and the release's arrivals drifted
 by up to 19 ps from the tree to the routed database, so a port register can
 end up to 44 ps out. The clock scripts are the release's and stay as they
 are, because the release's stages read them, so the 25 ps window is kept.
-Sign-off's port skew check on the routed grade judges the 40 ps, and the
-grade's ECO stage moves any branch that misses.
+Sign-off's port skew check on the routed grade judges the 40 ps. The second
+route's 6_final had its farthest port register 35.2 ps from the mean at SS
+(run record "Grade routes"), so no branch had to move after routing.
+
+The first route of the grade lost 31 ps of setup from global route to the
+routed database, mostly on weak drivers of the long nets between the
+transpose buffer and the column pass. The repair after global route
+therefore aims 20 ps above zero for the grade (flow/pre_grt_1250.tcl). The
+second route then gained 6 ps over global route instead.
 
 Size and power of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

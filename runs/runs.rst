@@ -351,6 +351,33 @@ hold is the worse of SS and FF.
      - not routed
      - not routed
      - 14161 um2, 59.4%
+   * - grade, first route (runs/grade_route.rst)
+     - 8e4a68c RTL, stages at 5407bbc, GRADE=1250
+     - finish (6_final)
+     - -30.6
+     - -87
+     - +23.5 ps at SS, +1.6 ps at FF
+     - 0
+     - 0 router violations
+     - 14729 um2, 62%
+   * - grade, second placement (runs/grade_route.rst)
+     - ce184d9 RTL, GRADE=1250
+     - detailed placement
+     - +45.8 (whole design, ideal clocks)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 14161 um2, 59.4%
+   * - grade, second route (runs/grade_route.rst)
+     - ce184d9 RTL, stages at c7efc93, GRADE=1250
+     - finish (6_final)
+     - +13.8 in the flow's report; -2.5 at sign-off (a port path)
+     - 0 (flow); -2.5 (sign-off)
+     - +15.2 ps at SS, +4.0 ps at FF
+     - 0 at global route
+     - 0 router violations
+     - 14977 um2, 63%
 
 Records:
 
@@ -432,3 +459,7 @@ and the worst-case CI dry run; stage_table_1250_place1.txt is that
 placement's stage table (make stage-table-placed GRADE=1250), and
 stage_table_1250_place2.txt that of the column side's second cut
 (scripts/stage_table.tcl on its placed database).
+
+grade_route.rst: the grade's two routes, the first sign-off run of its
+6_final, the held-wire ECO that was not adopted, and the ECO and swap that
+followed; layout_grade.png is the second route's 6_final.
