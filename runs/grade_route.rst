@@ -209,3 +209,25 @@ the same stage had taken 1,090 and 1,028 s for its two batches of about 110
 nets, and its second round was killed for memory beside this route. The
 grade's ECO stage is therefore the release's (flow/eco.tcl), whose
 incremental route walks the whole die.
+
+ECO and swap on the second route
+--------------------------------
+
+The grade's ECO stage (flow/eco.tcl, 12 threads) repaired in its own
+two-corner view from -4.5 to -0.1 ps at SS and hold at FF from +4.0 to
++10.0 ps: three clock pin buffers (the pins above), three slew buffers, one
+setup buffer, two resized cells and 93 hold buffers. With the neighbour nets
+of flow/eco_neighbours.tcl, 1,106 nets lost their wires. The incremental
+detailed route then stopped twice on DRT-1231 in its second pass, on pins
+of untouched transpose buffer registers (``places[5].entries[2].value[1]/D``
+and two SI pins after 1,978 s, ``places[0].entries[2].value[4]/SI`` after
+the second attempt); each time the named pins' nets lost their wires and
+the route started again.
+
+Worst-case CI dry run
+---------------------
+
+``.ci/run`` in a clean clone of commit 9724558 with an empty HOME, at the
+lowest priority beside the ECO route, passed all 16 steps in 1216 s. The
+releases' bench, coverage and mutant checks did not run, since no file
+that they read differs from commit a33e0ba.
