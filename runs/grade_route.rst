@@ -224,8 +224,8 @@ and two SI pins after 1,978 s, ``places[0].entries[2].value[4]/SI`` after
 the second attempt); each time the named pins' nets lost their wires and
 the route started again.
 
-Worst-case CI dry run
----------------------
+CI dry run
+----------
 
 ``.ci/run`` in a clean clone of commit 9724558 with an empty HOME, at the
 lowest priority beside the ECO route, passed all 16 steps in 1216 s. The
