@@ -222,7 +222,33 @@ detailed route then stopped twice on DRT-1231 in its second pass, on pins
 of untouched transpose buffer registers (``places[5].entries[2].value[1]/D``
 and two SI pins after 1,978 s, ``places[0].entries[2].value[4]/SI`` after
 the second attempt); each time the named pins' nets lost their wires and
-the route started again.
+the route started again. The third attempt ran all 64 passes (3,073 s,
+32.8 GB peak) and ended with 1,711 violations, steady over its last passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violation
+     - Count
+   * - metal spacing (540 on M1, 855 on M2, 66 on M3, 1 on M4)
+     - 1,462
+   * - recheck
+     - 106
+   * - end-of-line keep-out
+     - 67
+   * - short
+     - 50
+   * - other end-of-line and cut spacing
+     - 26
+
+Of the nets that the markers name, VSS (708) and VDD (600) lead by far, so
+most markers are signal wires against the rails on M1 and M2, for example
+``clknet_0_u_pass/stage1_clk`` against VSS near the core's south-west
+corner. Why the release's ECO routed clean against the same rails and this
+one did not was not found. The stage's verdict then held (FLW-979): setup at
+SS had come to +0.3 ps and hold at FF to +9.1 ps in its own view, but the
+router's count went from 0 to 1,711, so no 7_eco was written, and the grade
+has no database after 6_final.
 
 CI dry run
 ----------
