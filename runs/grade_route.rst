@@ -250,6 +250,19 @@ SS had come to +0.3 ps and hold at FF to +9.1 ps in its own view, but the
 router's count went from 0 to 1,711, so no 7_eco was written, and the grade
 has no database after 6_final.
 
+The rejected candidate (7_eco-failed.odb) was then judged by sign-off
+alone, ``signoff run signoff/rtu_1250.toml -D final=7_eco-failed --only
+routing,slack,clocks``: routing passed (6 of 6 items) and slack passed
+(39 of 39; setup +5.0 ps, hold +9.1 ps), so the router's 1,711 markers were
+not in the written database. The router's own check over the south-west
+corner (3 to 20 um) found the same 27 markers in the candidate as in
+6_final, where the route had reported none. Clocks still failed on one pin,
+``u_queue/cand_ready_q`` at 70.4 ps against 60 ps at TT, which the ECO's
+60 um reach for clock pin buffers does not take (the three buffered pins
+were 64.7 to 83.6 um from their drivers). So the grade's ECO needs its
+verdict to take the router's count from a fresh session, and a buffer for
+that clock pin.
+
 CI dry run
 ----------
 
