@@ -179,6 +179,14 @@ finish: route
 # behind. With nothing to repair, they are copies of the 6_final views. The
 # router's count of violations in 6_final is read from 5_route_drc.rpt.
 ECO_RUN := do-klayout_tech do-klayout run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+# The grade's ECO stage buffers its far clock pins, repairs, and routes every
+# net again in the one detailed route of its session (flow/eco_1250.tcl),
+# since the release's incremental route stopped on DRT-1231 there.
+ifeq ($(GRADE),1250)
+ECO_IN  := $(COMMON) flow/cts.mk flow/finish.mk flow/eco_1250.tcl flow/eco_extract.tcl flow/supplies.tcl \
+	flow/views_sdc.tcl flow/hold_swap.tcl
+ECO_RUN := do-klayout_tech do-klayout run RUN_SCRIPT=$(CURDIR)/flow/eco_1250.tcl RUN_LOG_NAME_STEM=7_eco
+endif
 eco: finish
 	$(call stage,eco,$(ECO_IN),$(FINISH_OUT),$(ECO_OUT),$(ECO_RUN),rm -f $(addprefix $(RESULTS)/,$(ECO_OUT)))
 

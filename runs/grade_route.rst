@@ -253,15 +253,25 @@ has no database after 6_final.
 The rejected candidate (7_eco-failed.odb) was then judged by sign-off
 alone, ``signoff run signoff/rtu_1250.toml -D final=7_eco-failed --only
 routing,slack,clocks``: routing passed (6 of 6 items) and slack passed
-(39 of 39; setup +5.0 ps, hold +9.1 ps), so the router's 1,711 markers were
-not in the written database. The router's own check over the south-west
-corner (3 to 20 um) found the same 27 markers in the candidate as in
-6_final, where the route had reported none. Clocks still failed on one pin,
+(39 of 39; setup +5.0 ps, hold +9.1 ps). Clocks still failed on one pin,
 ``u_queue/cand_ready_q`` at 70.4 ps against 60 ps at TT, which the ECO's
 60 um reach for clock pin buffers does not take (the three buffered pins
-were 64.7 to 83.6 um from their drivers). So the grade's ECO needs its
-verdict to take the router's count from a fresh session, and a buffer for
-that clock pin.
+were 64.7 to 83.6 um from their drivers). The router's own check over the
+south-west corner (3 to 20 um) found the same 27 markers in the candidate
+as in 6_final, where the route had reported none.
+
+An earlier reading of these results, that the 1,711 markers were only the
+router's in-session count and not in the database, does not hold: sign-off
+judged neither spacing nor shorts here (its drc check was not run on the
+candidate), and the stage's log shows that each attempt started from the
+state of the one before it. The second attempt's first pass began at the
+876 violations that the stopped first one had left, and the third's at the
+second's 1,711, although every wire had been destroyed before it; the third
+then came down from 6,004 to 1,711 violations within five passes and stayed
+there. The router keeps its design between the detailed routes of one
+session, so a retry in the session goes on from the stopped attempt rather
+than from the database. The candidate was not judged by sign-off's drc
+check and is not used.
 
 CI dry run
 ----------
