@@ -273,6 +273,102 @@ session, so a retry in the session goes on from the stopped attempt rather
 than from the database. The candidate was not judged by sign-off's drc
 check and is not used.
 
+Grade ECO with one full route
+-----------------------------
+
+The grade's ECO stage became a script of its own, flow/eco_1250.tcl, run by
+``make eco GRADE=1250`` on 12 threads from the 6_final above. It times the
+design at SS, TT and FF with the routed parasitics (extracted with the
+flow's rules) and with the constraints written from 6_final at SS alone
+(flow/views_sdc.tcl), so that the port budgets' reference registers are
+sign-off's. Its figures before any change were sign-off's: setup at SS
+-2.5 ps, hold +15.2/+10.0/+4.0 ps at SS/TT/FF, and three clock pins over
+60 ps at TT, the worst 70.1 ps at ``u_queue/cand_ready_q``.
+
+A threshold swap of that pin's driver (``clkbuf_3_3__f_core_clk_regs``,
+BUFx24 LVT to SLVT) was first timed by hand on 6_final at TT: the pin went
+from 70.1 to 69.3 ps, since the 60 um of wire sets the slew, so the pins
+take buffers. The stage buffers the clock pin with the worst slew at TT
+while it exceeds 57 ps, half-way to its tree driver (BUFx4 LVT): three
+buffers, for ``u_queue/cand_ready_q`` (70.1 ps), ``u_pass/pass_out_valid``
+(64.8 ps) and ``u_buffer/read_bank[1]`` clone 15 (57.7 ps), after which the
+worst pin read 44.1 ps on estimates. Setup was repaired from -2.5 to +1.5
+ps at SS (the margin asked was 10 ps) and hold to +10.0 ps at FF: 106 cells
+added, resized or moved (reports/7_eco_changes.txt). Then the wires of all
+59,536 signal and clock nets were destroyed and the design routed once
+along its guides: 4,831 s, 0 violations after the seventh pass (15,359
+after the first, as the route stage's 15,475).
+
+First run, without hold mends (not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 6_final
+     - after the full route
+   * - setup at SS / TT / FF (ps)
+     - -2.5 / +92.0 / +141.7
+     - +1.3 / +94.6 / +143.4
+   * - hold at SS / TT / FF (ps)
+     - +15.2 / +10.0 / +4.0
+     - +14.6 / +10.6 / -1.3
+   * - worst clock pin slew at TT (ps), pins over 60
+     - 70.1, 3
+     - 44.1, 0
+   * - router violations
+     - 0
+     - 0
+
+Its verdict held the hold miss at FF (FLW-1211), and no 7_eco was written.
+The miss is at ``u_queue/cand_ready_q`` (SI -1.3 ps, D -0.8 ps): timed by
+hand on the rejected candidate at FF, its capture clock arrives at 254.5 ps
+through the new buffer (13.9 ps of wire to it and 25.0 ps through it),
+against 186.1 ps at the launching ``u_queue/queue_level[3]``, so the hold
+buffer that the repair had put on the path (50 ps) fell short of its
+estimate by about 11 ps. The stage now mends such misses after extraction
+by threshold swaps that keep every footprint and so every wire
+(flow/hold_swap.tcl): data path cells to a slower flavour, or a capture
+clock cell that clocks the one register to a faster one, each kept only
+while setup at every corner stays at or above its value before the mends
+or 0. Tried by hand on the rejected candidate with its extracted
+parasitics, it made one swap, the new clock buffer to SLVT, which took
+hold at FF to +1.97 ps with setup unchanged (+1.31 ps at SS).
+
+Second run, with the hold mends (commit 5a430fa, kept as 7_eco): every
+figure up to the route repeated the first run's, as did the route's
+passes (0 violations, 4,392 s beside a CI dry run), and 4,828 s for the
+stage. The changes (reports/7_eco_changes.txt): the three clock pin
+buffers, 93 hold buffers, three slew buffers from the design rule repair,
+one setup buffer, three cells resized or swapped by the setup repair, and
+after extraction one hold swap, the new buffer of ``u_queue/cand_ready_q``
+from LVT to SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 6_final
+     - 7_eco
+   * - setup at SS / TT / FF (ps)
+     - -2.5 / +92.0 / +141.7
+     - +1.3 / +94.6 / +143.4
+   * - hold at SS / TT / FF (ps)
+     - +15.2 / +10.0 / +4.0
+     - +14.6 / +14.2 / +2.0
+   * - worst clock pin slew at TT (ps), pins over 60
+     - 70.1, 3
+     - 44.2, 0
+   * - slew and capacitance misses at SS and FF
+     - 0
+     - 0
+   * - router violations
+     - 0
+     - 0
+
+These are the stage's own figures, with the flow's extraction rules and
+the constraints written at SS; sign-off's follow below.
+
 CI dry run
 ----------
 
@@ -280,3 +376,9 @@ CI dry run
 lowest priority beside the ECO route, passed all 16 steps in 1216 s. The
 releases' bench, coverage and mutant checks did not run, since no file
 that they read differs from commit a33e0ba.
+
+``.ci/run`` in a clean clone of commit 5a430fa (the grade's own ECO stage)
+with an empty HOME, at the lowest priority beside that stage's route,
+passed all 16 steps in 1227 s, again with the releases' lock and design
+checks only. Its last step prints 0 s because it reports the early
+sign-off run that ran beside the others.
