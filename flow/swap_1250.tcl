@@ -20,4 +20,17 @@ if {![file readable $slow_sdc]} {
   utl::error FLW 995 "the constraints at SS were not written to $slow_sdc"
 }
 set ::env(SDC_FILE) $slow_sdc
+
+# MARGIN
+# The swap keeps the reference registers picked on 7_eco, and sign-off picks
+# them again on 8_swap, after the swap's moves. On the grade's first swap
+# (run record "Grade routes") core_clk's was u_transpose/read_select[46] in
+# the swap and u_row/merges[5].vector[689] at sign-off, and the cu_start
+# path to the enable of u_buffer/g_macro[2].u_addr_gate read +1.97 ps in the
+# swap and -0.4 ps at sign-off. The swap had set that endpoint aside: moving
+# its clock gate to SLVT, which takes 10.4 ps off the setup time at the
+# enable, could reduce the miss against a 2 ps margin by 0.03 ps at most,
+# under the 0.05 ps that a move must gain. The grade's swap therefore works to a margin
+# of 5 ps.
+set ::env(SWAP_SETUP_MARGIN) 5
 source [file join [file dirname [file normalize [info script]]] swap.tcl]

@@ -461,5 +461,7 @@ stage_table_1250_place2.txt that of the column side's second cut
 (scripts/stage_table.tcl on its placed database).
 
 grade_route.rst: the grade's two routes, the first sign-off run of its
-6_final, the held-wire ECO that was not adopted, and the ECO and swap that
-followed; layout_grade.png is the second route's 6_final.
+6_final, the held-wire ECO that was not adopted, the release's ECO stage
+on the grade, the grade's own ECO stage with one full route, and the swap
+and sign-off that followed; layout_grade.png is the grade's 8_swap after that ECO and swap
+(flow/picture.tcl, scaled to 1000 pixels).
