@@ -422,12 +422,12 @@ run that will cover it.
      - Eight stages under a planning figure taken as 800 ps leave the column stages 14 to 87 ps over, because what a stage may use at 800 ps is about 685 ps once uncertainty, OCV and skew are taken off.
      - high
      - Nine stages, four on the row side and five in the column pass with the cost, each planned between 480 and 685 ps.
-     - the grade's stage table at 800 ps on the placed database: nine stages from 553 to 694 ps, none under the floor (run record "Grade RTL and its placement"); the signed-off database's table is still to come
+     - the grade's stage table at 800 ps on the placed database: nine stages from 553 to 694 ps, none under the floor (run record "Grade RTL and its placement"); on the signed-off 8_swap (commit 119d1e4) nine stages from 575 to 703 ps, none under the floor, but stages 2, 4 and 5 at 703, 688 and 696 ps are over the 685 ps figure while meeting setup by 18, 27 and 16 ps (runs/stage_table_1250_release.txt): not met as written, listed in the README
    * - G2
      - A placed setup slack of -40 ps routes to about -57 ps and ends near -35 ps after the timing ECO and the threshold swap, as the release lost 17 ps to routing and won back 22 ps.
      - high
      - Placed setup at SS of at least +20 ps before the tree, with every stage that misses re-cut in the RTL first.
-     - run record "Grade routes": placed setup +45.8 ps on ideal clocks at commit ce184d9; its 6_final before any ECO read +13.8 ps in the flow's report and -2.5 ps at sign-off, on one port path
+     - run record "Grade routes": placed setup +45.8 ps on ideal clocks at commit ce184d9; its 6_final before any ECO read +13.8 ps in the flow's report and -2.5 ps at sign-off, on one port path; the signed-off 8_swap +7.8 ps
    * - G3
      - The function checks of three configurations take CI past 20 minutes.
      - medium
@@ -437,7 +437,7 @@ run that will cover it.
      - The SRAM power that the IR analysis uses at 1.25 GHz is not stated (2.22 mW scaled from the specification, 3.36 mW from the Liberty).
      - low
      - The specification states that the analysis uses the Liberty's 3.36 mW, which covers the 2.22 mW.
-     - the grade's sign-off IR figures
+     - the grade's sign-off run at commit 119d1e4: 1.35% VDD and 1.41% VSS with the SRAMs at their Liberty's energy (run record "Grade routes")
    * - G5
      - The grade meets setup at 889 ps too, but its stages are balanced against the floor of 480 ps, so at 889 ps several would fall under 533 ps.
      - low
@@ -467,7 +467,7 @@ run that will cover it.
      - Port registers may lie 40 ps (5% of 800) from their clock's mean arrival. The release's useful skew moved such branches by up to 25 ps, and arrivals drifted 19 ps to the routed database, 44 ps in all.
      - medium
      - The window of 25 ps stays, because the clock scripts are shared with the release, whose stages must keep their inputs. The routed grade is judged against the 40 ps, and a branch that misses is moved by the grade's ECO stage.
-     - sign-off's port skew check on the routed grade: passed on the second route's 6_final, 35.2 ps at SS against 40 ps (first sign-off run, run record "Grade routes")
+     - sign-off's port skew check on the routed grade: passed on the second route's 6_final, 35.2 ps at SS against 40 ps (first sign-off run, run record "Grade routes"), and on the signed-off 8_swap, 34.8 ps
    * - G11
      - Register copies loaded from one source under one clock are merged by synthesis into one flop, and the buffer tree that they were to remove comes back.
      - medium
@@ -477,7 +477,7 @@ run that will cover it.
      - The plan stated only the SRAM part of the IR drop. Scaled by the clock, with about 800 new flops, the margin left under 2% was not shown.
      - medium
      - The specification gives the grade's estimate (about 1.5% on both rails) and the fallback of wider M7 straps above 1.8%.
-     - the grade's sign-off IR figures
+     - the grade's sign-off run at commit 119d1e4: 1.35% VDD, 1.41% VSS, under the estimate
    * - G13
      - The interface note gives the cost at L + 15 and ``core_clk`` at 889 ps. The grade loads it at L + 17.
      - low

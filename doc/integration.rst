@@ -565,9 +565,12 @@ after the mean at SS against the 44.4 ps bar, and the SRAM clock pins reach
 1.25 GHz grade
 --------------
 
-A 1.25 GHz grade of the block is being built for the faster encoder pipe
-(Shortite-RTU specification, 1.25 GHz grade). It is not signed off, and no
-view of it is handed over yet. What it changes for the top:
+A 1.25 GHz grade of the block serves the faster encoder pipe (Shortite-RTU
+specification, 1.25 GHz grade). It is release 1.3, signed off at 800 ps
+(``make signoff-1250``, SIGNOFF PASS on its 8_swap at commit 119d1e4). Its
+views are written as release 1.2's, in build/views_1250/ (rtu.gds,
+rtu.lef, rtu_ss.lib, rtu_ff.lib, rtu.v, rtu.spef, rtu_func.sdc,
+rtu_shift.sdc, stage_table.txt, clones.txt). What it changes for the top:
 
 .. list-table::
    :header-rows: 1
@@ -600,5 +603,14 @@ view of it is handed over yet. What it changes for the top:
 The grade's stages are balanced against the floor of 480 ps (60% of 800),
 so at 889 ps several of them would be under the release's floor of 533 ps.
 The grade is therefore signed off at 800 ps only, and it does not replace
-release 1.2 where the pipe runs at 1.125 GHz. The power at 1.25 GHz has
-not been measured yet.
+release 1.2 where the pipe runs at 1.125 GHz.
+
+Power at 1.25 GHz: sign-off's workload run at TT and 800 ps gives 62.6 mW
+(41.9 mW internal, 19.9 mW switching, 0.7 mW leakage; the four SRAMs 14.1
+mW, the clock network 11.8 mW), against release 1.2's 51.8 mW at 889 ps.
+The SRAMs' figure is their Liberty's energy at the workload's activity, so
+the total is an estimate. The static IR drop of that run is 1.35% on VDD
+and 1.41% on VSS with the grid's power sources as for release 1.2. The
+grade's clock tree puts its port registers within 34.8 ps of the mean
+arrival at SS (bar 40 ps), and its clock pins reach at most 44.2 ps of slew
+at TT.

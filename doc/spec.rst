@@ -937,3 +937,7 @@ release's flops, so we expect about 1.5% on both rails against the limit of
 2%. The grid is the release's, and its M8 and M9 are already at their
 densest legal pitch, so a drop over 1.8% would be answered by wider M7
 straps.
+Measured at sign-off on the grade's 8_swap (commit 119d1e4, run record
+"Grade routes"): 1.35% on VDD and 1.41% on VSS, with the SRAMs at their
+Liberty's energy (14.1 mW for the four in the workload at 800 ps), so the
+M7 straps stay as they are.

@@ -369,6 +369,89 @@ from LVT to SLVT.
 These are the stage's own figures, with the flow's extraction rules and
 the constraints written at SS; sign-off's follow below.
 
+Swap and sign-off of the grade's 8_swap
+---------------------------------------
+
+The grade's swap (flow/swap_1250.tcl, timing at SS with the constraints
+written from 7_eco at SS alone, core_clk's reference register
+``u_transpose/read_select[46]``) first ran with the release's 2 ps margin,
+on 12 threads in 276 s. It read setup at SS +0.8 ps, moved the clock gate
+``u_load/g_bank[1].u_count_gate`` to SLVT (+1.97 ps), and set aside the
+enable of ``u_buffer/g_macro[2].u_addr_gate`` at +1.97 ps, where its one
+move gained under the 0.05 ps that a move must gain.
+
+``make signoff-1250 SIGNOFF_ARGS="-j 8 --record"`` on that 8_swap, in a
+clean clone of commit 257f815 with the cache's flow folders linked, kept
+every stage, wrote the views and compared them with release 1.2's (pass:
+LEF pins and size equal), and ended in SIGNOFF FAIL with 27 checks passed
+and one failed, slack: setup at SS -0.4 ps on that enable, from
+``cu_start``, the only endpoint. Sign-off had picked core_clk's reference
+register again on 8_swap, ``u_row/merges[5].vector[689]`` at 394.6 ps, and
+the path read 2.4 ps worse than in the swap. All twelve project checks
+passed. Its other figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First sign-off run of 8_swap (commit 257f815)
+   * - setup at SS / TT
+     - -0.4 ps (``cu_start`` to ``u_buffer/g_macro[2].u_addr_gate/u_icg/ENA``) / +102.4 ps
+   * - hold, worst over SS, TT and FF
+     - +1.97 ps at FF; +14.6 ps at SS
+   * - clock-pin slew at TT
+     - 44.2 ps at ``u_load/reset`` clone 1, 0 of 7,504 pins over 60 ps
+   * - port skew at SS
+     - 34.8 ps of 40 (``u_load/err_missing_start``)
+   * - power, workload at TT, 800 ps
+     - 62.6 mW (41.9 internal, 19.9 switching, 0.7 leakage; SRAMs 14.1)
+   * - static IR drop
+     - 1.35% VDD, 1.41% VSS
+   * - cells and area
+     - 59,144 placed cells, 8,698 um2, 62.9% of the core less the SRAMs
+   * - DRC, LVS, routing
+     - pass, pass, 6 of 6
+
+Timed by hand on that 8_swap at SS alone with the committed constraints,
+the clock gate ``u_buffer/g_macro[2].u_addr_gate`` swapped to SLVT took its
+enable's setup time from 47.2 to 36.8 ps, and the reference register that
+the constraints then picked (``u_transpose/read_select[162]``, 392.2 ps)
+gave the path +12.4 ps; the worst setup at SS became +7.8 ps and hold at
+SS, TT and FF did not move. The grade's swap now works to a 5 ps margin,
+under which that move gains 3 ps (commit 119d1e4). Run again from the same
+7_eco (267 s), it made the same first move and then this one: setup at SS
++7.82 ps in its own view, hold unchanged (+1.97 ps at FF).
+
+``make signoff-1250 SIGNOFF_ARGS="-j 8 --record"`` on that 8_swap, in a
+clean clone of commit 119d1e4 (every stage kept), ended in SIGNOFF PASS at
+``rtu_1250``: 28 checks passed, the record check not applicable because the
+run wrote runs/signoff.csv's rows, and all twelve project checks passed
+(build/signoff_1250_summary.txt of that clone; the Status section of the
+README quotes it). Sign-off picked the same reference register as the hand
+timing above, and its figures differ from the failed run's only in setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off run of 8_swap (commit 119d1e4)
+   * - setup at SS / TT / FF
+     - +7.8 ps (``cand_valid`` to the enable of ``u_queue/g_entry[2].u_entry_gate``) / +102.4 ps / +150.7 ps
+   * - hold at SS / TT / FF
+     - +14.6 / +14.2 / +2.0 ps (FF: ``u_queue/queue_level[3]`` to ``u_queue/cand_ready_q`` SI)
+   * - clock-pin slew at TT, port skew at SS
+     - 44.2 ps (0 of 7,504 pins over 60 ps); 34.8 ps of 40
+   * - power and static IR drop
+     - 62.6 mW at TT; 1.35% VDD, 1.41% VSS
+   * - bench, coverage, mutants
+     - twelve runs at ``+period_ns=0.8 +latency=17``, 128 cycles a candidate and latency 17; ``reset_order`` passed as the extra bench; lines 100%, branches 99.5%; mutants 30 of 30 and 19 of 20 in control
+   * - equivalence with the grade's synthesis
+     - 327 outputs and 7,554 registers proved equal
+   * - project checks
+     - floorplan, stage table (nine stages, 575 to 703 ps; runs/stage_table_1250_release.txt), fanout (24 sinks at most; runs/clones_1250_release.txt), clock tree at SS, TT and FF, scan shift through all 12 chains (624 and 625 flops), SLVT 23.38% of 59,144 cells, clock gating (297 banks), four-state reset run, LANES = 4 build: all passed
+   * - views
+     - written in build/views_1250/ and compared with release 1.2's: LEF pins and size equal
+
 CI dry run
 ----------
 

@@ -464,4 +464,7 @@ grade_route.rst: the grade's two routes, the first sign-off run of its
 6_final, the held-wire ECO that was not adopted, the release's ECO stage
 on the grade, the grade's own ECO stage with one full route, and the swap
 and sign-off that followed; layout_grade.png is the grade's 8_swap after that ECO and swap
-(flow/picture.tcl, scaled to 1000 pixels).
+(flow/picture.tcl, scaled to 1000 pixels). stage_table_1250_release.txt is
+the stage table of that 8_swap as ``make signoff-1250`` at commit 119d1e4
+wrote it (scripts/stage_table.tcl, at 800 ps), and clones_1250_release.txt
+an excerpt of the same run's clone report.
