@@ -387,7 +387,7 @@ LEF pins and size equal), and ended in SIGNOFF FAIL with 27 checks passed
 and one failed, slack: setup at SS -0.4 ps on that enable, from
 ``cu_start``, the only endpoint. Sign-off had picked core_clk's reference
 register again on 8_swap, ``u_row/merges[5].vector[689]`` at 394.6 ps, and
-the path read 2.4 ps worse than in the swap. All twelve project checks
+the path read 2.4 ps worse than in the swap. All nine project checks (and the flow, views and view comparison steps)
 passed. Its other figures:
 
 .. list-table::
@@ -425,7 +425,7 @@ under which that move gains 3 ps (commit 119d1e4). Run again from the same
 ``make signoff-1250 SIGNOFF_ARGS="-j 8 --record"`` on that 8_swap, in a
 clean clone of commit 119d1e4 (every stage kept), ended in SIGNOFF PASS at
 ``rtu_1250``: 28 checks passed, the record check not applicable because the
-run wrote runs/signoff.csv's rows, and all twelve project checks passed
+run wrote runs/signoff.csv's rows, and all nine project checks passed
 (build/signoff_1250_summary.txt of that clone; the Status section of the
 README quotes it). Sign-off picked the same reference register as the hand
 timing above, and its figures differ from the failed run's only in setup:
