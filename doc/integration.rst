@@ -2,52 +2,169 @@ Shortite-RTU integration notes
 ==============================
 
 Shortite-RTU is handed over as one flat hard block, ``rtu``, of
-197.424 x 124.2 um in ASAP7. It holds about 57,000 cells and four
-fakeram7_64x256 SRAMs, runs on ``core_clk`` at 889 ps and ``apb_clk`` at 5 ns,
-and has the functional mode ``func`` and the scan shift mode ``shift``. What is
-seen at its ports is given in the interface note (Shortite-RTU interface), and
-how it is built in the specification (Shortite-RTU specification). This note
-gives what a top level needs in order to place, connect, time, power and test
-the block.
+197.424 x 124.2 um in ASAP7. It holds about 57,000 cells (59,144 placed in
+release 1.3) and four fakeram7_64x256 SRAMs, runs on ``core_clk`` at 889 ps
+(800 ps in release 1.3) and ``apb_clk`` at 5 ns, and has the functional mode
+``func`` and the scan shift mode ``shift``. What is seen at its ports is
+given in the interface note (Shortite-RTU interface), and how it is built in
+the specification (Shortite-RTU specification). This note gives what a top
+level needs in order to place, connect, time, power and test the block.
 
-The block is signed off: release 1.2 (commit a33e0ba) ended in SIGNOFF PASS
-at the level ``rtu_eco1`` with every project check passing, and release 1.1
-(commit 6235e38) at the level ``rtu``. The remaining weaknesses are listed
-at the end. Every figure below names the run that made it. The design of
-record is 9_eco1 of release 1.2: release 1.1's 8_swap with ECO 1 in its
-metal layers (section Release 1.2 below, run record "ECO 1"). 8_swap is the
-ECO stage's 7_eco of the 6_final built from an empty folder at commit
-f87531d, with five cells swapped between threshold voltages (run records
-"Rebuild from an empty folder" and "Threshold swap on the routed
-database"). ECO 1 changed no cell, so the figures of 8_swap that this note
-gives hold for 9_eco1 too unless it says otherwise.
+Releases
+--------
+
+Three releases are signed off. Each release run below ended in SIGNOFF PASS
+at its level with every project check passing, and every figure in this
+note names the release run that made it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Release
+     - Commit
+     - Final database
+     - Level
+     - Release run
      - Run record
-     - Database
-   * - release run 1.1
+   * - 1.1
+     - 6235e38
+     - 8_swap
+     - ``rtu``
+     - ``make signoff`` at 6235e38
      - Threshold swap on the routed database
-     - 8_swap of commit 6235e38 (RTL 12f72e2; stages up to the ECO as built at commit f87531d, run record "Rebuild from an empty folder"); views, sign-off (``signoff run --record``), stage table, clock tree and scan shift all from ``make signoff`` at that commit
-   * - release run 1.2
+   * - 1.2
+     - a33e0ba
+     - 9_eco1
+     - ``rtu_eco1``
+     - ``make signoff-eco1`` at a33e0ba
      - ECO 1
-     - 9_eco1 of commit a33e0ba (8_swap as above with ECO 1); views, their comparison with release 1.1's, sign-off (``signoff run --record``) and every project check from ``make signoff-eco1`` at that commit
+   * - 1.3
+     - 968e68f
+     - the grade's 8_swap
+     - ``rtu_1250``
+     - ``make signoff-1250`` at 119d1e4, again at 968e68f
+     - Grade routes
+
+Release 1.1's 8_swap is built from the RTL of commit 12f72e2. Its stages up
+to the ECO are those built from an empty folder at commit f87531d, and
+8_swap is that ECO stage's 7_eco with five cells swapped between threshold
+voltages (run records "Rebuild from an empty folder" and "Threshold swap on
+the routed database"). Release run 1.1 wrote the views, the sign-off
+(``signoff run --record``), the stage table, the clock tree figures and the
+scan shift.
+
+Release 1.2 is release 1.1's 8_swap with ECO 1 in its metal layers (section
+Release 1.2), and its 9_eco1 is the design of record at 889 ps. ECO 1
+changed no cell, so a figure of 8_swap holds for 9_eco1 unless this note
+says otherwise. Release run 1.2 wrote the views, compared them with release
+1.1's, and ran the sign-off (``signoff run --record``) and every project
+check. ``make signoff-eco1`` passed again at commit 968e68f.
+
+Release 1.3 is the 1.25 GHz grade (section 1.25 GHz grade). Release run 1.3
+ran in a clean clone of commit 119d1e4 with ``--record``. It wrote the
+views, compared them with release 1.2's, and ran the sign-off and every
+project check. Commit 968e68f adds that run's record rows, and ``make
+signoff-1250`` passed there again with the record check.
+
+What differs for the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slack, power and IR drop are from each column's release run (``signoff
+run``), latency from its bench, and the budgets from the committed func
+constraints. Power and IR drop rest on the fakeram Liberty and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+     - Release 1.3
+   * - ``core_clk`` at SS
+     - 889 ps
+     - 889 ps
+     - 800 ps
+   * - latency, last SRAM read to the cost register
+     - 15 cycles
+     - 15 cycles
+     - 17 cycles
+   * - budget, CU load inputs and ``cu_ready``
+     - 355 ps
+     - 355 ps
+     - 319 ps
+   * - budget, candidate inputs, ``cand_ready``, cost outputs
+     - 445 ps
+     - 445 ps
+     - 400 ps
+   * - budget, pass-through inputs and outputs
+     - 400 ps
+     - 400 ps
+     - 360 ps
+   * - setup at SS
+     - +2.1 ps
+     - +2.1 ps
+     - +7.8 ps
+   * - hold at FF
+     - +8.9 ps
+     - +8.9 ps
+     - +2.0 ps
+   * - power at TT, workload
+     - 51.8 mW at 889 ps
+     - 51.8 mW at 889 ps
+     - 62.6 mW at 800 ps
+   * - static IR drop, VDD and VSS
+     - 1.27%, 1.26%
+     - 1.27%, 1.26%
+     - 1.35%, 1.41%
+   * - order and spacing of the two resets
+     - bound by the reset timing rule (section Resets)
+     - free (ECO 1)
+     - free (ECO 1 is in its RTL)
+
+Every port budget is in section Port budgets, the slack at every corner in
+section Slack and the parts of the power in section Power.
+
+The die, the pins and their order, the macro places, the power grid and the
+clock structure are the same in every release, so one place in the top takes
+any of them (Shortite-RTU specification, 1.25 GHz grade). Release 1.2's
+abstract LEF is the same file as release 1.1's, and release run 1.3 found
+the grade's abstract equal to release 1.2's in pins and size. ``apb_clk``
+at 5 ns, the APB budgets, the scan shift mode, the pass-through latency of
+two cycles and the throughput of 128 cycles for each 32x32 candidate do not
+change. The power-up rule of section Resets holds for every release.
+
+Which release to use
+~~~~~~~~~~~~~~~~~~~~
+
+A top that runs ``core_clk`` at 889 ps (1.125 GHz) takes release 1.2.
+Release 1.1 is still signed off, but it needs the reset timing rule. A chip
+that has already taped out release 1.1's base layers can take release 1.2
+with new metal masks (section Release 1.2).
+
+A top that runs ``core_clk`` at 800 ps (1.25 GHz) takes release 1.3. The
+grade is signed off at 800 ps only and does not replace release 1.2 at
+889 ps. Its stages are balanced against the floor of 480 ps (60% of 800),
+so at 889 ps several of them would be under the release's floor of 533 ps.
 
 Views
 -----
 
-``make views`` writes every view into build/views/ from release 1.1's
-database (8_swap, or 7_eco and 6_final with ``FINAL``), and ``make
-eco1-views`` also writes release 1.2's from 9_eco1 into build/views_eco1/
-and compares the two sets. Release 1.2's views were written from 9_eco1 by
-its release run. Their stand-alone constraints, read back in a fresh
-session, time exactly as the committed ones at SS (func: setup WNS 2.1 ps,
-no failing endpoint, hold WNS 20.5 ps; shift: setup WNS 7594.8 ps, no
-failing endpoint, hold WNS 38.3 ps), and the abstract passes
-scripts/check_lef.py. Release 1.1's views time the same, with 7599.5 ps
-of shift setup.
+``make views`` writes release 1.1's views into build/views/ from 8_swap (or
+7_eco and 6_final with ``FINAL``). ``make eco1-views`` also writes release
+1.2's from 9_eco1 into build/views_eco1/ and compares the two sets. The
+grade's views are written the same way into build/views_1250/ (``make views
+GRADE=1250``), and ``make signoff-1250`` compares them with release 1.2's.
+Each set holds the files below, the stage table (stage_table.txt) and the
+clone report (clones.txt).
+
+Release run 1.2 wrote its views from 9_eco1. Their stand-alone constraints,
+read back in a fresh session, time exactly as the committed ones at SS (func:
+setup WNS 2.1 ps, no failing endpoint, hold WNS 20.5 ps; shift: setup WNS
+7594.8 ps, no failing endpoint, hold WNS 38.3 ps), and the abstract passes
+scripts/check_lef.py. Release 1.1's views time the same, with 7599.5 ps of
+shift setup. Release run 1.3 passed the same read-back, and its figures
+are not quoted in the run record.
 
 .. list-table::
    :header-rows: 1
@@ -93,8 +210,8 @@ between two layers, M5 and M7 on the north and south edges and M4 and M6 on
 the west and east edges, so each layer carries a pin every 0.192 um. The two
 layers snap to their own tracks, so two neighbours can stand in either order
 (seen in the APB group). The extents below, pin centres along each edge,
-were read from the abstract that the release run wrote for the design of
-record.
+were read from the abstract that release run 1.2 wrote. They hold for every
+release (section Releases).
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +269,7 @@ the SRAMs, whose Liberty has only a typical view.
      - Hold uncertainty
    * - ``core_clk``
      - func
-     - 889 ps
+     - 889 ps, 800 ps in release 1.3
      - 27 ps
      - 8 ps
    * - ``apb_clk``
@@ -171,7 +288,8 @@ Port budgets
 
 Every input is driven by a BUFx2_ASAP7_75t_L and every output sees 4 fF in the
 constraints. The minimum delay is 0 on every port. The maximum delays are
-these.
+these. Release 1.3 has func constraints of its own (constraints/rtu_1250_func.sdc)
+and shares the shift constraints of releases 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -179,63 +297,76 @@ these.
    * - Ports
      - Edge
      - Clock
-     - func, in and out
-     - shift, in and out
+     - func, 1.1 and 1.2
+     - func, 1.3
+     - shift
    * - CU load, ``cu_*``
      - north
      - ``core_clk``
      - 355 ps
+     - 319 ps
      - 445 ps
    * - candidates, ``cand_*``
      - north
      - ``core_clk``
      - 445 ps
+     - 400 ps
      - 445 ps
    * - cost, ``cost_*`` (out)
      - south
      - ``core_clk``
      - 445 ps
+     - 400 ps
      - 445 ps
    * - pass-through, ``pass_in_*`` and ``pass_out_*``
      - west, east
      - ``core_clk``
      - 400 ps
+     - 360 ps
      - 445 ps
    * - APB, ``apb_p*``
      - south
      - ``apb_clk``
      - 2.0 ns
      - 2.0 ns
+     - 2.0 ns
    * - ``scan_in[11:1]``, ``scan_out[11:0]``
      - south
      - ``core_clk``
      - 445 ps
+     - 400 ps
      - 2.0 ns
    * - ``scan_in[0]``
      - south
      - ``apb_clk``
      - 2.0 ns
      - 2.0 ns
+     - 2.0 ns
 
-- The resets are asynchronous. Each is bounded to 889 ps from its pin to its
-  synchronizer and the ready gates, with no hold check.
-- ``scan_en`` is low in func and bounded to 889 ps to the scan flops and clock
-  gates, with no hold check. ``scan_mode`` is held at 0 in func, and both are
-  held at 1 in shift.
+Every budget applies to inputs and outputs alike.
+
+- The resets are asynchronous. Each is bounded to one ``core_clk`` period
+  (889 ps, 800 ps in release 1.3) from its pin to its synchronizer and the
+  ready gates, with no hold check.
+- ``scan_en`` is low in func and bounded to one ``core_clk`` period to the
+  scan flops and clock gates, with no hold check. ``scan_mode`` is held at 0
+  in func, and both are held at 1 in shift.
 
 The budgets count from the mean arrival of the port's clock at the block's own
 registers, not from its clock pin. Once the tree is built the constraints pick
 a reference pin at that arrival at each corner. The top therefore keeps every
 budget whole when the block's clock pin leads the top's own registers by the
-block's mean insertion delay below. Any other difference moves time between
-the block's budgets and the top's. The timing models carry the insertion delay
-in their arcs, which count from the clock pin.
+block's mean insertion delay (section Clock tree). Any other difference moves
+time between the block's budgets and the top's. The timing models carry the
+insertion delay in their arcs, which count from the clock pin.
 
 Clock tree
 ~~~~~~~~~~
 
 Latency is taken at each register's clock pin, midway between early and late,
 as the budgets count it. The spread is the latest register less the earliest.
+ECO 1 added three sinks to the ``apb_clk`` tree and changed no clock cell, so
+the ``core_clk`` figures hold for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +386,7 @@ as the budgets count it. The spread is the latest register less the earliest.
      - 351.9
      - 447.2
      - 95.3
-     - release run, clock_tree
+     - release run 1.1, clock_tree
    * - ``core_clk``
      - TT
      - 5543
@@ -263,7 +394,7 @@ as the budgets count it. The spread is the latest register less the earliest.
      - 262.1
      - 336.1
      - 74.0
-     - release run, clock_tree
+     - release run 1.1, clock_tree
    * - ``core_clk``
      - FF
      - 5543
@@ -271,7 +402,7 @@ as the budgets count it. The spread is the latest register less the earliest.
      - 211.4
      - 272.8
      - 61.4
-     - release run, clock_tree
+     - release run 1.1, clock_tree
    * - ``apb_clk``
      - SS
      - 63
@@ -279,7 +410,7 @@ as the budgets count it. The spread is the latest register less the earliest.
      - 187.7
      - 203.6
      - 15.9
-     - release run, clock_tree
+     - release run 1.1, clock_tree
    * - ``apb_clk``
      - FF
      - 63
@@ -287,13 +418,13 @@ as the budgets count it. The spread is the latest register less the earliest.
      - 107.3
      - 118.0
      - 10.7
-     - release run, clock_tree
+     - release run 1.1, clock_tree
 
 The 1,261 ``core_clk`` registers on port paths lie from -24.3 to +31.6 ps
 around the mean at SS, -19.2 to +25.1 ps at TT and -15.9 to +22.3 ps at FF,
 against a bar of 44.4 ps. The worst of them at SS is
 ``u_pass/pass_out_valid``, whose clock pin, 81.5 um from its leaf buffer,
-the ECO drives through a buffer of its own; at TT and FF it is
+the ECO drives through a buffer of its own. At TT and FF it is
 ``u_col/second_sum[58]``, the first flop of scan chain 10. The 54
 ``apb_clk`` port registers lie within 9.5 ps of their mean. Clock-pin slew
 at TT is at most 56.9 ps at registers (``u_col/coef_tag[6]``), and 64.2 ps
@@ -306,43 +437,64 @@ four SRAMs are 79.8 to 94.8 ps ahead at FF, 94.9 to 110.7 ps at TT and 121.5
 to 142.4 ps at SS (``u_sram_s0_b0`` the latest of them), all within the
 flow's window at FF. Setup on their address and write data paths is met.
 
+In release run 1.3 the grade's port registers lie within 34.8 ps of the mean
+arrival at SS (``u_load/err_missing_start``), against its bar of 40 ps (5%
+of 800), and its clock pins reach at most 44.2 ps of slew at TT (run record
+"Grade routes"). The grade's insertion delays and SRAM clock offsets are not
+quoted in its run records. A top that uses the grade takes them from ``make
+clock-tree GRADE=1250`` on its 8_swap.
+
 Slack
 ~~~~~
 
-Sign-off timing of the design of record, with extracted parasitics and 5%
-OCV (release run, ``signoff run``, slack):
+Sign-off timing with extracted parasitics and 5% OCV (``signoff run``,
+slack). Releases 1.1 and 1.2 give the same figures (release runs 1.1 and
+1.2), and the grade's are from release run 1.3.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Setup (ps)
-     - Hold (ps)
+     - Setup, 1.1 and 1.2 (ps)
+     - Hold, 1.1 and 1.2 (ps)
+     - Setup, 1.3 (ps)
+     - Hold, 1.3 (ps)
    * - func
      - SS
      - +2.1
      - +20.5
+     - +7.8
+     - +14.6
    * - func
      - TT
      - +128.9
      - +14.7
+     - +102.4
+     - +14.2
    * - func
      - FF
      - +187.8
      - +8.9
+     - +150.7
+     - +2.0
    * - shift
      - SS, TT, FF
      - at least +4,789.2
      - +20.5, +14.7, +8.9
+     - met, not quoted in the run record
+     - met, not quoted in the run record
 
-Hold is repaired to 10 ps above the uncertainty up to global route (15 ps
-on the first floorplan), because a block's hold reads 4 to 6 ps worse in
-flat timing at the top than alone. Detailed routing takes most of that back
-on a few scan hops (6_final kept 0.07 ps at FF), and the ECO repairs it
-again on the routed parasitics: the design of record keeps 8.9 ps at FF.
-The threshold swap left hold unchanged at every corner. A top that times flat reads ``rtu.v`` and links it, and reads
-``rtu.spef`` with ``-path`` set to the block's instance.
+In releases 1.1 and 1.2 hold is repaired to 10 ps above the uncertainty up
+to global route (15 ps on the first floorplan), because a block's hold reads
+4 to 6 ps worse in flat timing at the top than alone. Detailed routing takes
+most of that back on a few scan hops (6_final kept 0.07 ps at FF), and the
+ECO repairs it again on the routed parasitics, which leaves 8.9 ps at FF.
+The threshold swap left hold unchanged at every corner. The grade's margins
+are listed in section Remaining weaknesses.
+
+A top that times flat reads ``rtu.v`` and links it, and reads ``rtu.spef``
+with ``-path`` set to the block's instance.
 
 Pass-through bus
 ----------------
@@ -353,9 +505,8 @@ east edge after two register stages, with a latency of exactly two
 
 - The first stage is fenced under the west SRAM stack beside the
   ``pass_in`` pins, and the second under the east stack beside the
-  ``pass_out`` pins. Both pin groups lie at y 1.60 to 26.17 um, valid lowest
-  and data bit 0 next above it.
-- The budget is 400 ps in and 400 ps out, on ``core_clk`` (445 ps in shift).
+  ``pass_out`` pins. In both pin groups the valid is lowest and data bit 0
+  next above it (section Placement and pins).
 - The data stages load only with their valid, so ``pass_out_data`` holds the
   last beat while ``pass_out_valid`` is low.
 - The bus has no reset. It keeps flowing through a core reset, and after
@@ -386,26 +537,29 @@ given in the interface note (Shortite-RTU interface, section Resets). In short:
   completed. After an APB reset the next access completes normally.
 
 These outcomes need the ``apb_clk`` period to be at least twice the
-``core_clk`` period (5.6 times at 5 ns and 889 ps). From release 1.2 the two
-resets may come in any order and at any spacing. Release 1.1 needs a reset
-timing rule at the top: no core reset may start (``core_rst_n`` falling)
-within five ``apb_clk`` periods after ``apb_rst_n`` rises, 25 ns at the
-specification's clocks, because outside it an access can end with an error
-and still take effect (Design review, V1). At power-up both resets must be
-asserted together with both clocks running, and ``apb_rst_n`` must stay low
-across at least three rising ``apb_clk`` edges before either is released
-(Shortite-RTU interface, section Resets). In ``scan_mode`` the
-synchronizers are bypassed, so the tester holds both resets released through
-shift.
+``core_clk`` period (5.6 times at 5 ns and 889 ps, and met at 800 ps too).
+
+In releases 1.2 and 1.3 the two resets may come in any order and at any
+spacing. Release 1.1 needs a reset timing rule at the top: no core reset may
+start (``core_rst_n`` falling) within five ``apb_clk`` periods after
+``apb_rst_n`` rises, 25 ns at the specification's clocks, because outside it
+an access can end with an error and still take effect (Design review, V1).
+
+At power-up, in every release, both resets must be asserted together with
+both clocks running, and ``apb_rst_n`` must stay low across at least three
+rising ``apb_clk`` edges before either is released (Shortite-RTU interface,
+section Resets). In ``scan_mode`` the synchronizers are bypassed, so the
+tester holds both resets released through shift.
 
 Scan
 ----
 
-The block has 12 scan chains, nine of 467 flops and three of 466 (the
-stitching report of the design of record's build). The release run shifted
-a pattern through all 12 in the routed netlist (scripts/check_scan_shift.sh,
-PASS). Every flop except the four reset synchronizer flops and the spare
-flops is on a chain.
+The block has 12 scan chains. In releases 1.1 and 1.2 nine have 467 flops and
+three 466 (the stitching report of the design of record's build), and in
+release 1.3 they have 624 and 625 flops (release run 1.3, scan_shift). Each
+release run shifted a pattern through all 12 in the routed netlist
+(scripts/check_scan_shift.sh, PASS). In releases 1.1 and 1.2 every flop
+except the four reset synchronizer flops and the spare flops is on a chain.
 
 - Chain 0 starts at ``scan_in[0]`` with the ``apb_clk`` flops, then passes a
   DLLx1 lockup latch (``scan_lockup``) on ``apb_clk``, and goes on through
@@ -444,8 +598,8 @@ Power
 The supply pins are the M9 straps of VDD and VSS, which run north to south
 across the core (y 1.07 to 123.13 um). Since the second floorplan they are
 2.0 um wide and 1.0 um apart, VDD and VSS in turn, one strap of each rail
-every 6.0 um. On the first floorplan they were 1.6 um wide, one of each rail every
-21.6 um.
+every 6.0 um. On the first floorplan they were 1.6 um wide, one of each rail
+every 21.6 um.
 
 The block's IR drop is judged with sources standing in for the chip's bumps,
 and the top must match that assumption or run the analysis again with its own
@@ -457,72 +611,96 @@ bump positions:
 - a 16 um pad for each bump, feeding every M9 strap of its rail that lies
   wholly under it
 
-The power on the testbench's workload (4,947 ns at 889 ps) at the typical
-corner, from the release run's sign-off, is an estimate because the SRAM part
-rests on the fakeram Liberty:
+The power on the testbench's workload at the typical corner comes from each
+release run's sign-off. It is an estimate because the SRAM part rests on the
+fakeram Liberty's energy at the workload's activity. Releases 1.1 and 1.2 run
+the workload for 4,947 ns at 889 ps, and release 1.3 runs it at 800 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Power (mW)
+   * - Part (mW)
+     - 1.1 and 1.2, 889 ps
+     - 1.3, 800 ps
    * - total
      - 51.8
+     - 62.6
    * - internal
      - 34.4
+     - 41.9
    * - switching
      - 16.7
+     - 19.9
    * - leakage
+     - 0.7
      - 0.7
    * - clock network
      - 8.6
+     - 11.8
    * - four SRAMs
      - 12.8
+     - 14.1
 
-That is 74 mA on each rail at 0.7 V. The specification's limit on static IR
-drop is 2% per rail for the chip, and the drops of the levels add, so the top
-shares the 2% out. The block's share is its own drop, from the bumps to its
-cells. In the design of record the block takes 1.27% (8.88 mV) on VDD and
-1.26% (8.79 mV) on VSS with these sources (release run, ``signoff run``,
-ir), which leaves the top about 0.7 points of each rail. The first floorplan's grid took 2.99% and 3.60%.
+In releases 1.1 and 1.2 that is 74 mA on each rail at 0.7 V. The
+specification's limit on static IR drop is 2% per rail for the chip, and the
+drops of the levels add, so the top shares the 2% out. The block's share is
+its own drop from the bumps to its cells, measured with these sources in
+each release run (``signoff run``, ir) and given in section Releases. In
+releases 1.1 and 1.2 the drop is 8.88 mV on VDD and 8.79 mV on VSS, which
+leaves the top about 0.7 points of each rail. The first floorplan's grid took 2.99%
+and 3.60%.
 
 Spare cells
 -----------
 
-The block holds 56 groups of spare cells, 616 cells in all (counted in the
-design of record's netlist), on a 10 x 8 grid over the core outside the SRAM keep-outs. Each group
-has a TIELOx1, two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI21x1, a
-BUFx4 and a DFFHQNx1, all LVT, with every input held low by the tie cell. The
-instances are named ``spare_R_C_KIND`` by grid row and column
-(Shortite-RTU specification, section Spare cells). A metal-only change is made
-on the block's database, and new views follow from it. ECO 1 used nine cells
-of the groups ``spare_0_0``, ``spare_0_1`` and ``spare_1_1`` in the
-south-west corner. 53 groups are whole, with 53 spare flops left.
+Releases 1.1 and 1.2 hold 56 groups of spare cells, 616 cells in all (counted
+in the design of record's netlist), on a 10 x 8 grid over the core outside
+the SRAM keep-outs. Each group has a TIELOx1, two INVx2, two NAND2x1, two
+NOR2x1, an AOI22x1, an OAI21x1, a BUFx4 and a DFFHQNx1, all LVT, with every
+input held low by the tie cell. The instances are named ``spare_R_C_KIND`` by
+grid row and column (Shortite-RTU specification, section Spare cells). A
+metal-only change is made on the block's database, and new views follow from
+it. ECO 1 used nine cells of the groups ``spare_0_0``, ``spare_0_1`` and
+``spare_1_1`` in the south-west corner, so 53 groups are whole, with 53 spare
+flops left. The grade's spare cells are not counted in its run records.
 
 Release 1.2 (ECO 1)
 -------------------
 
 Release 1.2 is release 1.1 with ECO 1, a metal-only change that removes the
-reset timing rule above (run record "ECO 1"). Three spare flops and six
-spare gates near the APB slave take the echo hold of the reset handshake.
-For the top it changes this:
+reset timing rule of section Resets (run record "ECO 1"). Three spare flops
+and six spare gates near the APB slave take the echo hold of the reset
+handshake. For the top it changes this:
 
-- The reset sequencer no longer has to keep five ``apb_clk`` periods
-  between the end of an APB reset and the start of a core reset. The
-  power-up rule above is new in the interface note, and holds for release
-  1.1 as well.
 - The abstract is the same file as release 1.1's, and the timing models
-  have the same pins and arcs (scripts/compare_views.py on the views of the
-  release run of 1.2). Their values move by a few fs, since the
-  ``apb_clk`` tree gained three sinks: the clock pin's capacitance from
-  15.339 to 15.344 fF at SS, for example. The GDS, netlist, parasitics and
-  written constraints differ, and the stage table and clone report differ
-  only in their first line and one clone's slack (472.8 to 472.7 ps).
+  have the same pins and arcs (scripts/compare_views.py in release run 1.2).
+  Their values move by a few fs, since the ``apb_clk`` tree gained three
+  sinks: the clock pin's capacitance from 15.339 to 15.344 fF at SS, for
+  example. The GDS, netlist, parasitics and written constraints differ, and
+  the stage table and clone report differ only in their first line and one
+  clone's slack (472.8 to 472.7 ps).
 - Only the metal layers and vias differ from release 1.1, so a chip that
   has already taped out the base layers of release 1.1 can take release 1.2
   with new metal masks.
 - The three new flops are not on a scan chain (spare flops have no scan
   input), and the chains, their lengths and order are those of release 1.1.
+
+The power-up rule of section Resets is new in the interface note, and holds
+for release 1.1 as well.
+
+1.25 GHz grade
+--------------
+
+Release 1.3 is the block re-pipelined for 800 ps for the faster encoder pipe
+(Shortite-RTU specification, 1.25 GHz grade). It has nine stages from the
+read data register to the cost register where the release has seven, and a
+latency of 17 cycles. Its RTL is rtl_1250/ over rtl/ with ECO 1,
+built in a work folder of its own (``make ... GRADE=1250``). Its final
+database is 8_swap: the route of commit ce184d9's RTL, the grade's own ECO
+stage (three clock pin buffers, repairs and one full route,
+flow/eco_1250.tcl) and the threshold swap at a 5 ps margin (two clock gates
+to SLVT), run record "Grade routes". Sections Releases, Timing, Scan and
+Power give what it changes for the top.
 
 What rests on the fakeram views
 -------------------------------
@@ -534,8 +712,8 @@ no layout. Every figure that depends on it is an estimate.
   derate. That covers the 218 ps access into the read data registers, setup
   and hold at the macro inputs, and the SRAM clock offset. No port path passes
   through an SRAM, so the timing models' arcs do not rest on it.
-- The SRAMs' 12.8 mW of the workload power comes from the Liberty's 1.345 pJ
-  on each clock edge, and the IR drop rests on it.
+- The SRAMs' part of the workload power (section Power) comes from the
+  Liberty's 1.345 pJ on each clock edge, and the IR drop rests on it.
 - Each SRAM is an empty cell in the layout, so DRC and LVS see nothing inside
   it, and routing around it rests on its LEF pins and obstruction.
 
@@ -543,74 +721,27 @@ Remaining weaknesses
 --------------------
 
 signoff/pending is empty. These margins are thin but met in the release
-run's sign-off:
+runs' sign-off:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (design of record)
+     - Figure
      - Where it stands
-   * - setup at SS
+   * - setup at SS, releases 1.1 and 1.2
      - +2.1 ps, the threshold swap's margin; stages 2 and 4 of the stage table at 2 ps
      - the clock takes about 47 ps of the row pass into the transpose buffer (README, Open items); the ECO left -6.4 ps, and five threshold-voltage swaps closed it without a new route (run record "Threshold swap on the routed database")
-   * - hold at FF
+   * - hold at FF, releases 1.1 and 1.2
      - +8.9 ps
      - the ECO's hold repair on the routed parasitics; detailed routing had left 0.07 ps (run record "Rebuild from an empty folder")
+   * - setup at SS, release 1.3
+     - +7.8 ps, ``cand_valid`` to the enable of ``u_queue/g_entry[2].u_entry_gate``
+     - a port path, which depends on the reference register that the constraints pick near the mean clock arrival. On the swap before, sign-off's pick read the same kind of path 2.4 ps worse than the swap's own view (README, Open items; run record "Grade routes").
+   * - hold at FF, release 1.3
+     - +2.0 ps, ``u_queue/queue_level[3]`` to ``u_queue/cand_ready_q``
+     - the grade's ECO stage mends hold misses after extraction by threshold swaps that stop at 0 and keep no margin (run record "Grade routes"). That is less than the 4 to 6 ps that flat timing at the top can take from a block's hold (section Slack).
 
-Beyond them, the ``u_pass/pass_out_valid`` port path register lies 31.6 ps
-after the mean at SS against the 44.4 ps bar, and the SRAM clock pins reach
-64.2 ps of slew at SS, which the 60 ps limit (judged at TT) does not cover.
-
-1.25 GHz grade
---------------
-
-A 1.25 GHz grade of the block serves the faster encoder pipe (Shortite-RTU
-specification, 1.25 GHz grade). It is release 1.3, signed off at 800 ps
-(``make signoff-1250``, SIGNOFF PASS on its 8_swap at commit 119d1e4). Its
-views are written as release 1.2's, in build/views_1250/ (rtu.gds,
-rtu.lef, rtu_ss.lib, rtu_ff.lib, rtu.v, rtu.spef, rtu_func.sdc,
-rtu_shift.sdc, stage_table.txt, clones.txt). What it changes for the top:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Release 1.2
-     - Grade
-   * - ``core_clk`` at SS
-     - 889 ps
-     - 800 ps, same uncertainties
-   * - cost register after the last read
-     - 15 cycles
-     - 17 cycles
-   * - CU load inputs and ``cu_ready``
-     - 355 ps
-     - 319 ps
-   * - candidate inputs, ``cand_ready``, cost outputs
-     - 445 ps
-     - 400 ps
-   * - pass-through inputs and outputs
-     - 400 ps
-     - 360 ps
-   * - die, pins, pin order, macro places
-     - 197.424 x 124.2 um
-     - the same, and the abstract LEF's pins and size are compared with release 1.2's when the views are written
-   * - APB, resets, scan, throughput
-     -
-     - unchanged, with ECO 1's reset rules
-
-The grade's stages are balanced against the floor of 480 ps (60% of 800),
-so at 889 ps several of them would be under the release's floor of 533 ps.
-The grade is therefore signed off at 800 ps only, and it does not replace
-release 1.2 where the pipe runs at 1.125 GHz.
-
-Power at 1.25 GHz: sign-off's workload run at TT and 800 ps gives 62.6 mW
-(41.9 mW internal, 19.9 mW switching, 0.7 mW leakage; the four SRAMs 14.1
-mW, the clock network 11.8 mW), against release 1.2's 51.8 mW at 889 ps.
-The SRAMs' figure is their Liberty's energy at the workload's activity, so
-the total is an estimate. The static IR drop of that run is 1.35% on VDD
-and 1.41% on VSS with the grid's power sources as for release 1.2. The
-grade's clock tree puts its port registers within 34.8 ps of the mean
-arrival at SS (bar 40 ps), and its clock pins reach at most 44.2 ps of slew
-at TT.
+Beyond them, two clock figures of releases 1.1 and 1.2 in section Clock tree
+need care: the port register ``u_pass/pass_out_valid`` at SS, and the SRAM
+clock pins' slew at SS, which the 60 ps limit, judged at TT, does not cover.

@@ -8,7 +8,7 @@ two predictions, then sends geometric-partition (GPM) and combined inter-intra
 forms the residual, runs the 8-point row and column transforms over every 8x8
 tile and returns the sum of absolute coefficients with the candidate's tag.
 The ports, registers and every outcome seen at them are given in the interface
-note (doc/interface.rst). This note covers how the block is built.
+note (Shortite-RTU interface). This note covers how the block is built.
 
 The block is hardened flat in ASAP7 at 889 ps (1.125 GHz) at the SS corner
 (0.63 V, 100 C) with four fakeram7_64x256 SRAMs. The level is ``rtu``, the
@@ -94,6 +94,14 @@ bits of one load beat, and its top 16 bits are written as zero.
   read it. A candidate increments bank 0 of its side when it is taken, and bank
   1 as well for a 32x32 CU. The sweep decrements a bank's count on its last
   read of that bank. A load may write a bank only when its count is zero.
+- Both banks of a side are free once a load has reached word 64. A load may
+  start on a side only when every candidate of that side has finished its
+  bank 0 reads, and the sweep then reads one word each cycle, so the last
+  bank 1 read comes before the load reaches word 64. This is proved by
+  k-induction over the load unit, the candidate queue and the sweep with
+  LANES = 8 (``make prove-load-mutant``, in CI), which explains a mutant of
+  the load's ready logic that survives every testbench run (Design review,
+  V3). The LANES = 4 build is not covered.
 - Loads only write the side that is not current, and a candidate only binds to
   the current side, so sweep reads and load writes never meet on one SRAM.
 
@@ -264,7 +272,10 @@ pending, so an access that the APB side starts in that time waits for the flag
 and then ends with an error. The APB side completes every access with an
 error while it sees the flag. Because the flag outlives the reset, a core
 reset pulse of any width and spacing is seen by the APB side, and a request
-raised before the reset is never carried out after it.
+raised before the reset is never carried out after it. A first form of the
+pending rule dropped the flag until a stale echo fell, and it still let one
+access end with an error and take effect, which the testbench caught
+(Design review, C1).
 
 An APB reset forces the echo low, because the echo must start low after
 power-up, when neither side's state is known. The APB side's flag
@@ -414,12 +425,18 @@ Repair margins
   second floorplan its setup repair reached -13.0 ps on its estimates and
   -21.8 ps once the changed nets were routed (run record "ECO on the second
   floorplan").
-- The ECO's detailed route keeps every wire that the ECO left alone. When
-  it stops with DRT-1231 (a pin with no access point, on a net that the ECO
-  did not touch), the ECO destroys the wires of every net and routes them
-  all again along their guides, at about the cost of the route stage. On
-  commit dddda46 it stopped so three times on three nets when only each
-  net's wires were destroyed (run record "Committed flow routed").
+- The ECO's detailed route keeps every wire that the ECO left alone, apart
+  from those of every signal net with a pin within 0.3 um of a cell that the
+  ECO placed or moved (flow/eco_neighbours.tcl). That rests on the
+  assumption, not shown, that such a cell takes the access that the route
+  stage chose for a pin beside it. When the route stops with DRT-1231 (a
+  pin with no access point, on a net that the ECO did not touch), the named
+  pins' nets lose their wires and the route runs again, twice at most.
+  After that the ECO destroys the wires of every net and routes them all
+  again along their guides, at about the cost of the route stage, and a
+  stop after that ends the stage. On commit dddda46 the route stopped three
+  times on three nets when only each net's wires were destroyed (run record
+  "Committed flow routed").
 - The threshold swap after the ECO (flow/swap.tcl) repairs setup at SS to
   a margin of 2 ps on the routed parasitics, by swapping cells between
   RVT, LVT and SLVT alone, which keeps every footprint and wire: cells of
@@ -881,7 +898,9 @@ after the review of the plan (Design review, G6 to G8).
   register is still loaded from the adder on the candidate's last column. The
   sum of the eight absolute values is reduced to two vectors in the stage
   before, so the loop holds one 3:2 level and the add. Useful skew cannot
-  shorten this loop, and the cost register drives the ``cost_value`` port.
+  shorten this loop, and the cost register drives the ``cost_value`` port,
+  so it can take at most 21 ps of skew. The release's cost stage (714 ps at
+  800 ps) would still have used 693 ps with it (Design review, G7).
 - The input paths behind ``cand_valid`` (the queue's accept into the bank
   counts) had only 2 ps of placed slack at 400 ps of input delay. The bank
   counts compute both next values from registers, and the accept selects

@@ -105,7 +105,8 @@ not recorded, on four threads beside the ECO stage, gave:
   limit at TT in this tree. The useful skew step of the route without the
   rule had failed both (run record "Committed flow routed").
 - Electrical passes: the 41 scan-enable pins over the slew limit there are
-  under it here.
+  under it here, so the layer adjustments or the new placement of the tree
+  removed the misses (Design review, H3).
 - Setup at SS: -19.5 ps on 17 endpoints, TNS -85 ps, again from the row
   pass into a transpose entry.
 - Hold at FF misses by 0.27, 0.23 and 0.06 ps on three scan hops (SI pins

@@ -2,7 +2,7 @@ Second floorplan
 ================
 
 This pass rebuilt the block from the floorplan on, with every layout fix
-that the first full pass pointed to (doc/design_review.rst, F1 to F9). The
+that the first full pass pointed to (Design review, F1 to F9). The
 RTL and synthesis are those of the first full pass, and the synthesis stage
 was kept. The stages after placement ran on ten threads.
 
@@ -221,7 +221,10 @@ flow's own report:
   buffer that also drives buffers, and its cause is still open.
 - grid: the 1,120 supply pins of the spare cells are on no net. The spare
   step's ``global_connect`` did not tie them, and ir cannot count their
-  current, so the new grid's drop is not measured.
+  current, so the new grid's drop is not measured. The placed database had
+  1,604 open supply pins (the spares and the repair buffers added after the
+  spares), and the placement stage's check_power_grid passed, because a pin
+  on no net belongs to neither supply (Design review, G1).
 - rtl: the command finds 3,428 of 5,511 registers whose next states differ
   from the RTL, and 3 SRAM inputs, while equiv and all 24 gate-level bench
   runs pass on the same netlist. This is new with the second floorplan and
