@@ -19,6 +19,14 @@ flag, takes the stale echo as its answer and clears it at once. The core
 then carries out the next request, and the APB side, which sees the new
 flag late, ends that access with an error.
 
+The stress runs of the APB and register units outside the testbench saw it
+once in 48,000 mixed-reset cases at a 2.0 ns core clock and a 5.0 ns APB
+clock. It also occurs at 889 ps and 5 ns when a short core reset starts two
+to four APB cycles after an APB reset shorter than one APB cycle. The
+``core_reset`` run's phase of an APB reset followed by a core reset, run with
+its gap shortened, fails in 45 of 72 cases at 15 ns and in 2 of 72 at 20 ns
+(run record "Own checks on bad inputs").
+
 The change
 ----------
 
@@ -55,10 +63,14 @@ eco/eco1_test.patch adds the run ``reset_order``: the 72 cases of the
 ``core_reset`` run's APB-reset-then-core-reset phase, each at 12 spacings
 between the end of the APB reset and the start of the second core reset
 (25, 20, 17.5, 15, 12.5, 10, 7.5, 5, 2.5, 1, 0 and -0.3 ns, the last inside
-the APB reset), 864 cases with every access judged, then traffic. The
-bench's twelve runs are all taken by the release's, so rtu_eco1.toml names
-it as an extra bench, which the sign-off command runs in its coverage and
-mutant checks with no mutant on first.
+the APB reset), 864 cases with every access judged, then traffic. In the
+``core_reset`` run each of those 72 cases is a 0.6 ns APB reset ending 0.8
+to 7.9 ns before the end of a 20 ns core reset, writes from the first APB
+cycle after it and a 2 ns core reset 25 ns after it, at release 1.1's rule
+limit, with every access judged. The bench's twelve runs are all taken by
+the release's, so rtu_eco1.toml names it as an extra bench, which the
+sign-off command runs in its coverage and mutant checks with no mutant on
+first.
 
 On release 1.1's RTL it fails. ``signoff run signoff/rtu_eco1.toml --only
 mutants -D eco_src=build/eco1/release_src`` (the patched testbench on the
@@ -314,3 +326,40 @@ What was not checked
 - The stage's bad-input runs were made on the first mapping only.
 - The run's spacings were simulated only at 889 ps and 5 ns, with the APB
   reset at 0.6 ns and the second core reset at 2 ns.
+
+Open items
+----------
+
+The runs above leave these items open:
+
+- The APB reset hazard V1 (Design review, Found during verification) is
+  fixed by ECO 1 in release 1.2. Release 1.1 still needs its rule (no core
+  reset within five ``apb_clk`` periods after ``apb_rst_n`` rises). V2 is
+  open and was not seen at 889 ps and 5 ns.
+- Both releases need a power-up rule (Shortite-RTU interface, Resets):
+  both resets asserted together with the clocks running, and ``apb_rst_n``
+  low across at least three rising ``apb_clk`` edges. Without it, a core
+  reset released first can carry out a leftover request of the APB side's
+  unknown power-up state (Design review, R2), and a four-state simulation
+  of release 1.2 keeps the echo unknown (R1). No testbench run starts from
+  such a state.
+- ECO 1's ``reset_order`` run is an extra bench of the sign-off
+  configuration, because the twelve runs that the command allows are the
+  release's. The command runs it in its coverage and mutant checks, and CI
+  runs those, but not on the netlists: gate-level simulation covers only
+  the twelve. Equivalence and the RTL check cover ECO 1's netlist.
+- ECO 1's three registers are spare DFFHQNx1 flops with no scan input, so
+  they are not on a chain and faults behind them are not reachable by scan.
+- The ECO stage's own checks were each seen to fail on a bad input with the
+  first mapping of the patch (two flops), not again with the final one.
+- flow/eco1.tcl repeats the GDS merge of flow/swap.tcl and flow/eco.tcl,
+  the spare group table of flow/spares.tcl, and, in flow/eco1_timing.tcl,
+  the typical library list of flow/swap.tcl (``duplicates --change`` lists
+  these and two smaller repeats inside the ECO 1 files). The released
+  scripts were left as they are, because any change to them would rebuild
+  release 1.1's stages.
+- Two core resets 0.5 to 2.3 ns apart merge in the core's reset
+  synchronizer, and a write set up in the second while the APB side leaves
+  its own reset then completes normally (Design review, T1). The interface
+  now states when the APB side sees an access, which makes that the stated
+  outcome, but no run checks it.

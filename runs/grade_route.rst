@@ -156,6 +156,9 @@ gatesim, coverage and mutants among them) and five failed.
      - runs/signoff.csv has no row for ``rtu_1250``
      - the release run records it
 
+Sign-off's port skew check passed, with the farthest port register
+35.2 ps from the mean at SS against 40 ps.
+
 Of the project's checks, the floorplan check failed on the release's
 bounds for the starting utilization (57.8% against 52 to 56%), because
 flow/signoff.sh passed it no bounds; it now takes the grade's (52 to 58%).
@@ -452,6 +455,10 @@ timing above, and its figures differ from the failed run's only in setup:
    * - views
      - written in build/views_1250/ and compared with release 1.2's: LEF pins and size equal
 
+In that stage table, stages 2, 4 and 5 use 703, 688 and 696 ps, over the
+planning figure of 685 ps, while they meet setup by 18, 27 and 16 ps. The
+bar is therefore not met as written (Design review, G1).
+
 CI dry run
 ----------
 
@@ -465,3 +472,43 @@ with an empty HOME, at the lowest priority beside that stage's route,
 passed all 16 steps in 1227 s, again with the releases' lock and design
 checks only. Its last step prints 0 s because it reports the early
 sign-off run that ran beside the others.
+
+Open items
+----------
+
+The runs above leave these items open:
+
+- The 1.25 GHz grade is signed off, but three of its stages use more than
+  the planning figure of 685 ps. Placed, stages 2 and 5 used 690 and 694 ps,
+  which the plan's review made a bar before the tree (Design review, G9);
+  the placed slack bar of +20 ps was met (+45.8 ps), and the route met
+  setup without any RTL change, so the two stages were not cut again. In
+  the signed-off 8_swap, stages 2, 4 and 5 use 703, 688 and 696 ps on ideal
+  clocks and meet setup by 18, 27 and 16 ps (runs/stage_table_1250_release.txt),
+  so G1's covering run is not met as written (none over the figure).
+- The grade's hold at FF is met by 2.0 ps, at ``u_queue/cand_ready_q``,
+  whose clock pin buffer the ECO added; the ECO's hold mends (threshold
+  swaps) stop at 0 and keep no margin. Its setup at SS (+7.8 ps) is on a
+  port path and depends on the reference register that the constraints
+  pick near the mean clock arrival: on the swap before the last, sign-off's
+  pick read the same kind of path 2.4 ps worse than the swap's own view.
+- The flow's own timing loads two or three corners in one session, where
+  the port budgets' reference register is the one nearest the mean clock
+  arrival at every loaded corner. Sign-off picks it with one corner at a
+  time. On the grade's 6_final the flow read +13.8 ps and sign-off -2.5 ps
+  on a port path. The tree's and global route's repairs and the ECO stage
+  therefore judge port paths a few ps apart from sign-off; only the grade's
+  swap and the written constraints take sign-off's pick.
+- The grade's ECO stage is its own (flow/eco_1250.tcl), because the
+  release's incremental route stopped twice on DRT-1231 on the grade and the
+  router kept the stopped attempt's state for its retries in the same
+  session (run record "Grade routes"). It destroys every signal and clock
+  wire and routes the whole design once along its guides, which costs as
+  much as the route stage (4,831 s on 12 threads) however small the change.
+  Its hold mends after extraction (flow/hold_swap.tcl) act only on misses
+  and keep no margin above 0. It repeats flow/eco.tcl's writing of the
+  candidate views, its extraction call and its GDS merge (``duplicates``
+  lists them), since moving them into a shared file would change the
+  inputs of the releases' ECO stage and rebuild it. An ECO that routes only
+  the changed nets with every other wire held did not converge on the grade
+  (run record "Grade routes") and is not in the flow.

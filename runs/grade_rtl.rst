@@ -235,3 +235,25 @@ work, ended in SIGNOFF PASS at ``rtu_eco1`` (30 passed, the record check
 against runs/signoff.csv among them) with every project check passing, so
 release 1.2 still signs off with the changed Makefile and scripts. Release
 1.1's own ``make signoff`` was not run again.
+
+Open items
+----------
+
+The runs above leave these items open:
+
+- The grade's shift constraints are the release's (constraints/rtu_shift.sdc),
+  but its func constraints are a copy of constraints/rtu_func.sdc with the
+  grade's period and budgets, because the release's stages read that file
+  and a change to it would rebuild them. For the same reason the grade's
+  placement hook flow/place_post_1250.tcl repeats the four lines of
+  flow/place_post.tcl around the mend of flow/clone_mend.tcl.
+- flow/clone.tcl can leave a register copy's D, or a register's own SI, on
+  a net with no driver, when a register and its driver are cloned in the
+  same round (run record "Release RTL at 800 ps"). Release 1.1 and 1.2 do
+  not have such a net (sign-off's constrained check), but their script
+  keeps the flaw. Only the grade mends it and checks every net.
+- The grade's port path change was shown equal to the release's load unit
+  and queue by a k-induction proof of the two side by side with
+  ``scan_en`` low, written for the change and not kept in the repository.
+  No committed check counts the grade's select copies after synthesis, and
+  no script enforces the two placement bars; the stage table reports them.

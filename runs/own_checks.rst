@@ -101,3 +101,22 @@ clock gate is over 52.9 ps. The specification holds the clock-pin slew at the
 typical corner, where no pin of that database is over 48.5 ps, so the check
 judges slew at typical alone and prints it at SS and FF. ``make clock-tree``
 runs all three corners.
+
+Open items
+----------
+
+The runs above leave these items open:
+
+- One mutant survives the testbench in the CU load's ready logic (the bank
+  index of the no-beat path in ``rtu_load``, stuck at 0). It changes no
+  output with LANES = 8: ``make prove-load-mutant`` proves by k-induction
+  (depth 4, 42 s at commit 027592a) over the load unit, the candidate queue
+  and the sweep, from reset after any power-up state, that its bank index
+  gives the same ready value as the design's in every cycle. The ``signoff``
+  command does not decide it, so it still counts as a survivor (19 of 20
+  control mutants caught). The proof does not cover the LANES = 4 build.
+- The 16-bit clip after the row pass can never act for 11-bit residuals, so
+  no test exercises it.
+- The LANES = 4 build passes the testbench's data runs
+  (scripts/check_lanes4.sh), but its stages were only estimated by unit
+  synthesis, where the cost stage came to 510 ps, under the floor.

@@ -230,3 +230,21 @@ This run is release 1.0, and its 7_eco the design of record; its
 The views, sign-off and checks after the ECO took 26 minutes. From an empty
 folder the whole release took about 4 h 40 min on this machine: front end
 47 min, route and finish 1 h 42 min, ECO 1 h 46 min, the rest 26 min.
+
+Open items
+----------
+
+The runs above leave these items open:
+
+- A whole ``make signoff`` from an empty folder takes about five hours on
+  this machine: the front end about 47 minutes, detailed route 1 h 33 min,
+  the ECO's repairs and incremental route about 1 h 45 min, the threshold
+  swap about 6.5 minutes, and the views, sign-off and checks about 25 to 40
+  minutes (run records "Rebuild from an empty folder" and "Threshold swap
+  on the routed database"). The ECO's incremental route is no cheaper than
+  the route stage on this block.
+- The ECO stage's message "cells added, changed or removed" counts the
+  neighbour nets of flow/eco_neighbours.tcl as well (1,671 on release
+  1.0's ECO, of which 408 are cells); the list in 7_eco_changes.txt is
+  right. Whether the neighbour nets are what removed the DRT-1231 stop is
+  not shown, since this ECO placed other cells than the earlier two.

@@ -379,92 +379,77 @@ hold is the worse of SS and FF.
      - 0 router violations
      - 14977 um2, 63%
 
-Records:
+Records
+-------
 
-- place_setup_repair.rst: the first placement and the setup repair that
-  followed it.
-- place_area_script.rst: the synthesis script trial, and why the speed script
-  stays.
-- own_checks.rst: each of the project's own checks failing on a bad input.
-- cts_route.rst: the clock tree with the SRAM clocks hung ahead of the
-  registers, its repair, and the routing stages.
-- full_pass.rst: the first build from an empty folder to GDS (commit
-  810885f), the ECO stage's stop, and the whole sign-off run of the finished
-  database; layout_routed.png is its routed layout.
-- eco_pass.rst: the second build from an empty folder, the ECO stage's run
-  and why its database is not used, ``make signoff FINAL=6_final`` to its
-  end with its summary, and where the IR drop comes from.
-- handoff_views.rst: the hand-off views, stage table and clone report written
-  from the routed database 6_final of commit eb26ae6's build.
-- eco_rework.rst: the ECO stage on the extracted parasitics, what failed on
-  the way, its repairs on the second build's database and its detailed route
-  that did not end.
-- second_floorplan.rst: the second floorplan (grid, SRAM channel, port
-  buffers, spare cells, clock tree balance, repair margins) through global
-  route, its detailed route that did not end, and the row pass re-cut trial.
-- eco_second_floorplan.rst: the ECO on the second floorplan's 6_final, its
-  incremental route and its sign-off; layout_eco.png is its routed layout.
-- rtl_check.rst: why the sign-off rtl check failed on the second floorplan,
-  and the cloning fix.
-- useful_skew.rst: the clock derate on the row pass into the transpose
-  buffer, the useful skew step and its trials to global route, and the hold
-  mends.
-- committed_flow_route.rst: the committed flow's detailed route, finish and
-  the sign-off of its 6_final, its ECO stage that stopped with DRT-1231, and
-  the global route trials of the port path rule and the layer adjustments;
-  layout_committed_flow.png is the routed layout of that 6_final.
-- layer_adjustments_route.rst: the detailed route with global route's layer
-  adjustments and the port path rule (commit 478e135), the repeat of its
-  front end from an empty folder, the recorded sign-off of its 6_final (the
-  design of record until the rebuild), and its ECO stage; layout_adjusted.png
-  is the routed layout of that 6_final.
-- rebuild_release.rst: the build of commit f87531d from an empty folder,
-  ``make signoff FINAL=6_final`` on its 6_final, its ECO stage and the
-  release run on the ECO's 7_eco (the design of record);
-  layout_release.png is the routed layout of that 6_final and
-  layout_release_eco.png that of 7_eco.
-- threshold_swap.rst: the paths that 7_eco missed, the threshold swap
-  stage, its run, its run on a bad input and the release runs of 8_swap
-  (release 1.1); layout_release_swap.png is its layout.
-- eco1.rst: ECO 1, the RTL change that removes the reset spacing rule, the
-  testbench run on both RTLs, the metal-only layout stage and the release
-  runs of 9_eco1 (release 1.2, the design of record) and again of 8_swap;
-  layout_release_eco1.png is the layout of 9_eco1, stage_table_eco1.txt and
-  clones_eco1.txt its stage table and clone report, and
-  view_changes_eco1.txt the comparison of its views with release 1.1's,
-  all as its release run wrote them.
+.. list-table::
+   :header-rows: 1
 
-stage_table_release.txt is the stage table of the design of record,
-8_swap, as the release run at commit 6235e38 wrote it
-(runs/threshold_swap.rst); clones_release.txt is an excerpt of that run's
-clone report. stage_table_release_eco.txt and clones_release_eco.txt are
-the same two files of release 1.0's 7_eco, from its release run at commit
-f87531d (runs/rebuild_release.rst).
-stage_table_adjusted.txt is the stage table of commit 478e135's 6_final as ``make views VIEWS_ONLY=1 FINAL=6_final`` wrote it
-(scripts/stage_table.tcl). stage_table_eco.txt is the stage table of 7_eco as ``make views
-VIEWS_ONLY=1`` wrote it at commit ea1e9f7 (scripts/stage_table.tcl).
+   * - Record
+     - Runs
+     - Pictures and excerpts
+   * - place_setup_repair.rst, place_area_script.rst
+     - the first placement, its setup repair, and the synthesis script trial
+     -
+   * - own_checks.rst
+     - each of the project's own checks failing on a bad input
+     -
+   * - cts_route.rst, full_pass.rst
+     - the clock tree, the routing stages, and the first build to GDS (810885f) with its sign-off
+     - layout_routed.png
+   * - eco_pass.rst, handoff_views.rst, eco_rework.rst
+     - the second build from an empty folder, its ECO stage and ``make signoff FINAL=6_final``, the views of eb26ae6's 6_final, and the ECO on extracted parasitics
+     -
+   * - second_floorplan.rst, eco_second_floorplan.rst, rtl_check.rst
+     - the second floorplan through route, the row pass re-cut trial, its ECO and sign-off, and the rtl check's cloning fix
+     - layout_eco.png, layout_second_floorplan.png
+   * - useful_skew.rst, committed_flow_route.rst, layer_adjustments_route.rst
+     - the useful skew step, the committed flow's route and ECO stop, and the route with layer adjustments (478e135)
+     - layout_committed_flow.png, layout_adjusted.png, stage_table_adjusted.txt, stage_table_eco.txt
+   * - rebuild_release.rst
+     - the build of f87531d from an empty folder and release 1.0's runs
+     - layout_release.png, layout_release_eco.png, stage_table_release_eco.txt, clones_release_eco.txt
+   * - threshold_swap.rst
+     - the threshold swap and release 1.1's runs (6235e38)
+     - layout_release_swap.png, stage_table_release.txt, clones_release.txt
+   * - eco1.rst
+     - ECO 1 and release 1.2's runs (a33e0ba)
+     - layout_release_eco1.png, stage_table_eco1.txt, clones_eco1.txt, view_changes_eco1.txt
+   * - grade_planning.rst, grade_rtl.rst
+     - the release's RTL at 800 ps, the grade's RTL and placements, and its CI dry runs
+     - stage_table_release_800.txt, stage_table_1250_place1.txt, stage_table_1250_place2.txt
+   * - grade_route.rst
+     - the grade's routes, ECO stages, swap and release 1.3's runs (119d1e4)
+     - layout_grade.png, stage_table_1250_release.txt, clones_1250_release.txt
+   * - releases.rst
+     - every release's sign-off runs, and all three again from one commit
+     -
 
-Report excerpts from the placed design of commit cdb457a (built by .ci/run
-from a clean checkout in 16 minutes) are in stage_table.txt, clones.txt and
-fanout.txt, and layout_placed.png is its placed layout.
+Excerpts
+--------
 
-grade_planning.rst: the release's RTL timed at 800 ps, on release 1.1's
-placed database and in a build through the tree, which decided the grade's
-nine stages; stage_table_release_800.txt is that database's stage table at
-800 ps (scripts/stage_table.tcl with STAGE_FLOOR_PS=480 and
-STAGE_PLANNING_PS=685).
+.. list-table::
+   :header-rows: 1
 
-grade_rtl.rst: the grade's RTL side by side, its first integrated placement
-and the worst-case CI dry run; stage_table_1250_place1.txt is that
-placement's stage table (make stage-table-placed GRADE=1250), and
-stage_table_1250_place2.txt that of the column side's second cut
-(scripts/stage_table.tcl on its placed database).
-
-grade_route.rst: the grade's two routes, the first sign-off run of its
-6_final, the held-wire ECO that was not adopted, the release's ECO stage
-on the grade, the grade's own ECO stage with one full route, and the swap
-and sign-off that followed; layout_grade.png is the grade's 8_swap after that ECO and swap
-(flow/picture.tcl, scaled to 1000 pixels). stage_table_1250_release.txt is
-the stage table of that 8_swap as ``make signoff-1250`` at commit 119d1e4
-wrote it (scripts/stage_table.tcl, at 800 ps), and clones_1250_release.txt
-an excerpt of the same run's clone report.
+   * - File
+     - Written by
+   * - stage_table.txt, clones.txt, fanout.txt, layout_placed.png
+     - .ci/run on the placed design of commit cdb457a, from a clean checkout in 16 minutes
+   * - stage_table_adjusted.txt
+     - ``make views VIEWS_ONLY=1 FINAL=6_final`` on commit 478e135's 6_final
+   * - stage_table_eco.txt
+     - ``make views VIEWS_ONLY=1`` on 7_eco at commit ea1e9f7
+   * - stage_table_release_eco.txt, clones_release_eco.txt
+     - release 1.0's release run on 7_eco at commit f87531d
+   * - stage_table_release.txt, clones_release.txt
+     - release 1.1's release run on 8_swap at commit 6235e38
+   * - stage_table_eco1.txt, clones_eco1.txt, view_changes_eco1.txt
+     - release 1.2's release run on 9_eco1 at commit a33e0ba
+   * - stage_table_release_800.txt
+     - scripts/stage_table.tcl on release 1.1's placed database with STAGE_FLOOR_PS=480 and STAGE_PLANNING_PS=685
+   * - stage_table_1250_place1.txt, stage_table_1250_place2.txt
+     - ``make stage-table-placed GRADE=1250`` on the grade's first placement, and scripts/stage_table.tcl on the column side's second cut
+   * - stage_table_1250_release.txt, clones_1250_release.txt
+     - ``make signoff-1250`` on the grade's 8_swap at commit 119d1e4
+   * - layout_*.png
+     - flow/picture.tcl on the database that the record names (layout_grade.png scaled to 1000 pixels)

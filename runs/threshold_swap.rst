@@ -191,3 +191,38 @@ Cost
 The stage took 385 s on 14 threads, against about 1 h 45 min for the ECO
 before it, and the views, sign-off and checks after it 39 minutes. From an
 empty folder a release now takes about 4 h 50 min on this machine.
+
+Open items
+----------
+
+The runs above leave these items open:
+
+- Setup at SS is met by 2.1 ps, the threshold swap's margin, and no more.
+  The clock still takes a large share of the row pass into the transpose
+  buffer: in release 1.0's 6_final 47 ps of its worst path (launch at
+  403.9 ps, capture at 342.7 ps, 14.2 ps of reconvergence pessimism back,
+  against 817 ps of logic). The swap closed the last 6.4 ps by launching the
+  row pass's gated branch a few ps earlier (two of its clock buffers to
+  SLVT) and three data cells to SLVT. Every route of this RTL so far
+  missed by about 20 ps before the ECO (-19.5 and -20.2 ps in 6_final), so
+  a new route needs the ECO and the swap again.
+  Earlier attempts, each recorded: the balanced tree (-24.4 ps at
+  sign-off), the ECO on the routed parasitics (-21.8 ps, second floorplan),
+  a re-cut of the row pass on a copy of the RTL (not adopted, two stages
+  under the 533 ps floor at synthesis), useful skew with the port path
+  rule and global route's layer adjustments (-19.5 ps routed at commit
+  478e135, -20.2 ps rebuilt), and the ECO on that rebuild (-6.4 ps,
+  release 1.0). The ECO repaired to +1.8 ps on its estimates against a
+  5 ps margin, and routing the changed nets took 8.2 ps back.
+- The threshold swap's verdict (FLW-994) was seen to fail on a bad input
+  (parasitics with halved capacitances); its footprint check (FLW-992) was
+  not, since no swap with a changed footprint was built for it.
+- flow/swap.tcl repeats flow/eco.tcl's writing of the candidate views and
+  its GDS merge (``duplicates`` lists the pair). They were not moved into
+  one shared file, because any change to a file that the ECO reads runs
+  that 1 h 45 min stage again.
+- Hold at FF is 8.9 ps in the design of record, but only 0.07 ps in the
+  6_final under it, and the route of commit 478e135 missed it by up to
+  0.27 ps on three scan hops: detailed routing takes most of the flow's
+  10 ps margin back on a few scan hops, and the ECO repairs it. The swap
+  left hold unchanged at every corner.
