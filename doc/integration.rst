@@ -42,8 +42,8 @@ note names the release run that made it.
      - 968e68f
      - the grade's 8_swap
      - ``rtu_1250``
-     - ``make signoff-1250`` at 119d1e4, again at 968e68f
-     - Grade routes
+     - ``make signoff-1250`` at 119d1e4, again at 968e68f and 865dbd6
+     - Grade routes, Release runs
 
 Release 1.1's 8_swap is built from the RTL of commit 12f72e2. Its stages up
 to the ECO are those built from an empty folder at commit f87531d, and
@@ -65,6 +65,15 @@ ran in a clean clone of commit 119d1e4 with ``--record``. It wrote the
 views, compared them with release 1.2's, and ran the sign-off and every
 project check. Commit 968e68f adds that run's record rows, and ``make
 signoff-1250`` passed there again with the record check.
+
+The three release targets then ran side by side in clean clones of commit
+865dbd6 (run record "Release runs", section Three releases from one
+commit). Every stage was kept, and each ended in SIGNOFF PASS, the record
+check among the passes, with every project check passing. The lock check
+was not applicable there. Release run 1.3 at 865dbd6 is the source of the
+grade's clock tree, shift-mode slack, read-back and scan chain figures
+below. The func slack, power and IR drop that this note gives from release
+run 1.3 at 119d1e4 read the same in it.
 
 What differs for the top
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,8 +172,10 @@ read back in a fresh session, time exactly as the committed ones at SS (func:
 setup WNS 2.1 ps, no failing endpoint, hold WNS 20.5 ps; shift: setup WNS
 7594.8 ps, no failing endpoint, hold WNS 38.3 ps), and the abstract passes
 scripts/check_lef.py. Release 1.1's views time the same, with 7599.5 ps of
-shift setup. Release run 1.3 passed the same read-back, and its figures
-are not quoted in the run record.
+shift setup. The grade's, read back in release run 1.3 at 865dbd6, time
+exactly as its committed constraints (func: setup WNS 7.8 ps, no failing
+endpoint, hold WNS 14.6 ps; shift: setup WNS 7630.1 ps, no failing
+endpoint, hold WNS 14.1 ps).
 
 .. list-table::
    :header-rows: 1
@@ -437,19 +448,92 @@ four SRAMs are 79.8 to 94.8 ps ahead at FF, 94.9 to 110.7 ps at TT and 121.5
 to 142.4 ps at SS (``u_sram_s0_b0`` the latest of them), all within the
 flow's window at FF. Setup on their address and write data paths is met.
 
-In release run 1.3 the grade's port registers lie within 34.8 ps of the mean
-arrival at SS (``u_load/err_missing_start``), against its bar of 40 ps (5%
-of 800), and its clock pins reach at most 44.2 ps of slew at TT (run record
-"Grade routes"). The grade's insertion delays and SRAM clock offsets are not
-quoted in its run records. A top that uses the grade takes them from ``make
-clock-tree GRADE=1250`` on its 8_swap.
+The grade's tree is built on its own placement. Its figures are from the
+clock tree check of release run 1.3 at 865dbd6 (``make clock-tree
+GRADE=1250`` on its 8_swap), and the means are those that its sign-off
+reads as the mean clock arrival in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Spread (ps)
+     - Run
+   * - ``core_clk``
+     - SS
+     - 7438
+     - 363.6
+     - 327.5
+     - 397.4
+     - 69.9
+     - release run 1.3 at 865dbd6, clock_tree
+   * - ``core_clk``
+     - TT
+     - 7438
+     - 275.8
+     - 244.2
+     - 305.6
+     - 61.4
+     - release run 1.3 at 865dbd6, clock_tree
+   * - ``core_clk``
+     - FF
+     - 7438
+     - 226.1
+     - 197.5
+     - 253.3
+     - 55.7
+     - release run 1.3 at 865dbd6, clock_tree
+   * - ``apb_clk``
+     - SS
+     - 66
+     - 178.3
+     - 168.4
+     - 185.4
+     - 17.0
+     - release run 1.3 at 865dbd6, clock_tree
+   * - ``apb_clk``
+     - TT
+     - 66
+     - 130.9
+     - 123.8
+     - 136.5
+     - 12.6
+     - release run 1.3 at 865dbd6, clock_tree
+   * - ``apb_clk``
+     - FF
+     - 66
+     - 104.3
+     - 98.8
+     - 109.1
+     - 10.3
+     - release run 1.3 at 865dbd6, clock_tree
+
+The grade's 1,236 ``core_clk`` registers on port paths lie from -34.8 ps
+to +16.5 ps around the mean at SS, from -30.4 ps to +13.1 ps at TT and
+from -27.3 ps to +13.3 ps at FF, against its bar of 40 ps (5% of 800).
+The worst of them at every corner is ``u_load/err_missing_start``, which
+sits early. The 54 ``apb_clk`` port registers lie within 8.6 ps of their
+mean (``u_apb/apb_pready_q``). Clock-pin slew at TT is at most 44.2 ps at
+registers (a copy of ``u_load/reset``), and 64.7 ps at an SRAM clock pin at
+SS (``u_sram_s1_b0``), which the 60 ps limit does not cover.
+
+The grade's four SRAMs are 60.4 to 108.1 ps ahead of the registers' mean
+at FF, 71.2 to 129.6 ps at TT and 90.4 to 169.2 ps at SS. ``u_sram_s1_b1``
+is the latest of them and ``u_sram_s1_b0`` the earliest at every corner,
+and all four are within the flow's window at FF.
 
 Slack
 ~~~~~
 
 Sign-off timing with extracted parasitics and 5% OCV (``signoff run``,
 slack). Releases 1.1 and 1.2 give the same figures (release runs 1.1 and
-1.2), and the grade's are from release run 1.3.
+1.2), and the grade's are from release run 1.3, its shift mode from release
+run 1.3 at 865dbd6.
 
 .. list-table::
    :header-rows: 1
@@ -482,8 +566,8 @@ slack). Releases 1.1 and 1.2 give the same figures (release runs 1.1 and
      - SS, TT, FF
      - at least +4,789.2
      - +20.5, +14.7, +8.9
-     - met, not quoted in the run record
-     - met, not quoted in the run record
+     - at least +4,788.3
+     - +14.6, +14.2, +2.0
 
 In releases 1.1 and 1.2 hold is repaired to 10 ps above the uncertainty up
 to global route (15 ps on the first floorplan), because a block's hold reads
@@ -556,8 +640,9 @@ Scan
 
 The block has 12 scan chains. In releases 1.1 and 1.2 nine have 467 flops and
 three 466 (the stitching report of the design of record's build), and in
-release 1.3 they have 624 and 625 flops (release run 1.3, scan_shift). Each
-release run shifted a pattern through all 12 in the routed netlist
+release 1.3 chains 0 to 10 have 625 flops and chain 11 has 624 (release
+run 1.3 at 865dbd6, scan_shift). Each release run shifted a pattern through
+all 12 in the routed netlist
 (scripts/check_scan_shift.sh, PASS). In releases 1.1 and 1.2 every flop
 except the four reset synchronizer flops and the spare flops is on a chain.
 
@@ -614,7 +699,8 @@ bump positions:
 The power on the testbench's workload at the typical corner comes from each
 release run's sign-off. It is an estimate because the SRAM part rests on the
 fakeram Liberty's energy at the workload's activity. Releases 1.1 and 1.2 run
-the workload for 4,947 ns at 889 ps, and release 1.3 runs it at 800 ps.
+the workload for 4,947 ns at 889 ps, and release 1.3 for 4,471 ns at
+800 ps.
 
 .. list-table::
    :header-rows: 1
@@ -647,8 +733,9 @@ drops of the levels add, so the top shares the 2% out. The block's share is
 its own drop from the bumps to its cells, measured with these sources in
 each release run (``signoff run``, ir) and given in section Releases. In
 releases 1.1 and 1.2 the drop is 8.88 mV on VDD and 8.79 mV on VSS, which
-leaves the top about 0.7 points of each rail. The first floorplan's grid took 2.99%
-and 3.60%.
+leaves the top about 0.7 points of each rail. In release 1.3 it is 9.43 mV
+on VDD and 9.84 mV on VSS, which leaves the top 0.65 points of VDD and 0.59
+of VSS. The first floorplan's grid took 2.99% and 3.60%.
 
 Spare cells
 -----------
@@ -662,7 +749,14 @@ grid row and column (Shortite-RTU specification, section Spare cells). A
 metal-only change is made on the block's database, and new views follow from
 it. ECO 1 used nine cells of the groups ``spare_0_0``, ``spare_0_1`` and
 ``spare_1_1`` in the south-west corner, so 53 groups are whole, with 53 spare
-flops left. The grade's spare cells are not counted in its run records.
+flops left.
+
+The grade has the same 56 groups and 616 cells. Its placement stage, which
+release run 1.3 at 865dbd6 kept, reports ``Placed 56 spare groups, 616
+cells``. ECO 1 entered the grade through its RTL, not as a metal change, so
+it used none of the grade's spares. In the grade's final netlist of release
+run 1.3 at 865dbd6 every spare input is still on its group's tie net and
+every output is open, so all 56 groups are whole.
 
 Release 1.2 (ECO 1)
 -------------------
@@ -742,6 +836,7 @@ runs' sign-off:
      - +2.0 ps, ``u_queue/queue_level[3]`` to ``u_queue/cand_ready_q``
      - the grade's ECO stage mends hold misses after extraction by threshold swaps that stop at 0 and keep no margin (run record "Grade routes"). That is less than the 4 to 6 ps that flat timing at the top can take from a block's hold (section Slack).
 
-Beyond them, two clock figures of releases 1.1 and 1.2 in section Clock tree
-need care: the port register ``u_pass/pass_out_valid`` at SS, and the SRAM
-clock pins' slew at SS, which the 60 ps limit, judged at TT, does not cover.
+Beyond them, two clock figures in section Clock tree need care: the port
+register ``u_pass/pass_out_valid`` at SS in releases 1.1 and 1.2, and the
+SRAM clock pins' slew at SS in every release, which the 60 ps limit, judged
+at TT, does not cover.

@@ -378,6 +378,51 @@ hold is the worse of SS and FF.
      - 0 at global route
      - 0 router violations
      - 14977 um2, 63%
+   * - grade ECO stage, first run without hold mends (runs/grade_route.rst)
+     - 6_final of the second route, flow/eco_1250.tcl
+     - ECO, rejected by its verdict (FLW-1211)
+     - +1.3 (stage's own timing)
+     - 0
+     - +14.6 ps at SS, -1.3 ps at FF
+     - 0
+     - 0 router violations
+     - not read
+   * - grade ECO stage with hold mends (runs/grade_route.rst)
+     - 5a430fa, GRADE=1250
+     - ECO (7_eco), stage's own timing
+     - +1.3
+     - 0
+     - +14.6 ps at SS, +2.0 ps at FF
+     - 0
+     - 0 router violations
+     - not read
+   * - grade swap at 2 ps and sign-off (runs/grade_route.rst)
+     - 257f815, clean clone on the grade's flow folder
+     - swap (8_swap), SIGNOFF FAIL, one port path
+     - -0.4
+     - -0.4
+     - +2.0 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass; IR drop 1.35% and 1.41%
+     - 8698 um2 of cells, 62.9%
+   * - release 1.3: grade swap at 5 ps and ``make signoff-1250`` (runs/grade_route.rst)
+     - 119d1e4, clean clone on the grade's flow folder; again at 968e68f
+     - swap (8_swap), SIGNOFF PASS at rtu_1250, recorded
+     - +7.8
+     - 0
+     - +2.0 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass; IR drop 1.35% and 1.41%
+     - 8698 um2 of cells, 62.9%
+   * - releases 1.1, 1.2 and 1.3 from one commit (runs/releases.rst)
+     - 865dbd6, three clean clones on the cached flow folders
+     - 8_swap, 9_eco1 and the grade's 8_swap, SIGNOFF PASS at rtu, rtu_eco1 and rtu_1250, lock not compared
+     - +2.1, +2.1, +7.8
+     - 0
+     - +8.9, +8.9 and +2.0 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - as their release runs
 
 Records
 -------
