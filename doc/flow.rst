@@ -102,8 +102,9 @@ judged, Liberty arcs reported).
 
 From an empty folder, release 1.1's ``make signoff`` takes about five hours
 on this machine (run record "Rebuild from an empty folder"). With the build
-folder linked to a cache whose stages are kept, a sign-off target takes
-about an hour (run record "Release runs").
+folder linked to a cache whose stages are kept, the three targets took 35
+to 50 minutes each, side by side with ``SIGNOFF_ARGS="-j 4"`` (run record
+"Release runs").
 
 Continuous integration
 ----------------------

@@ -42,7 +42,7 @@ note names the release run that made it.
      - 968e68f
      - the grade's 8_swap
      - ``rtu_1250``
-     - ``make signoff-1250`` at 119d1e4, again at 968e68f and 865dbd6
+     - ``make signoff-1250`` at 119d1e4, again at 968e68f, 865dbd6 and 69d00ad
      - Grade routes, Release runs
 
 Release 1.1's 8_swap is built from the RTL of commit 12f72e2. Its stages up
@@ -70,7 +70,9 @@ The three release targets then ran side by side in clean clones of commit
 865dbd6 (run record "Release runs", section Three releases from one
 commit). Every stage was kept, and each ended in SIGNOFF PASS, the record
 check among the passes, with every project check passing. The lock check
-was not applicable there. Release run 1.3 at 865dbd6 is the source of the
+was not applicable there, and the three ran again at commit 69d00ad beside
+the main checkout, where it passed and every sign-off figure read the same.
+Release run 1.3 at 865dbd6 is the source of the
 grade's clock tree, shift-mode slack, read-back and scan chain figures
 below. The func slack, power and IR drop that this note gives from release
 run 1.3 at 119d1e4 read the same in it.

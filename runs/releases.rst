@@ -32,9 +32,9 @@ routed database".
      - ``make signoff-1250``
      - SIGNOFF PASS at ``rtu_1250``
    * - 1.1, 1.2 and 1.3
-     - see "Three releases from one commit"
+     - 865dbd6, 69d00ad
      - all three
-     - see below
+     - SIGNOFF PASS at all three levels (section Three releases from one commit)
 
 Three releases from one commit
 ------------------------------
@@ -73,7 +73,93 @@ each release run wrote. The lock check was not
 applicable, because these clones stood in a folder where the command finds
 no specification lock to compare with; the release runs before them, in
 clones beside the main checkout, compared it and passed. The three runs
-were therefore made again beside the main checkout (below).
+were therefore made again beside the main checkout.
+
+The same three targets then ran side by side in clean clones of commit
+69d00ad beside the main checkout, with the same settings and links. Every
+stage was kept again, the lock check compared the specification's limits
+and passed, and every figure of the record check read the same as at
+865dbd6. These are the runs that the README names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Verdict of ``signoff run``
+     - Project steps
+     - Time
+   * - ``make signoff``
+     - SIGNOFF PASS rtu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - 12 of 12 passed
+     - 35 min
+   * - ``make signoff-eco1``
+     - SIGNOFF PASS rtu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+     - 13 of 13 passed
+     - 47 min
+   * - ``make signoff-1250``
+     - SIGNOFF PASS rtu_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     - 13 of 13 passed
+     - 47 min
+
+Release 1.1's summary (build/signoff_summary.txt of its clone)::
+
+    commit 69d00ad, results .../build/flow/results/asap7/rtu/base
+    PASS  flow          build/signoff_checks/flow.log
+    PASS  views         build/signoff_checks/views.log
+    PASS  signoff       SIGNOFF PASS rtu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  floorplan     build/signoff_checks/floorplan.log
+    PASS  stage_table   build/signoff_checks/stage_table.log
+    PASS  fanout        build/signoff_checks/fanout.log
+    PASS  clock_tree    build/signoff_checks/clock_tree.log
+    PASS  scan_shift    build/signoff_checks/scan_shift.log
+    PASS  vt_mix        build/signoff_checks/vt_mix.log
+    PASS  clock_gating  build/signoff_checks/clock_gating.log
+    PASS  reset_x       build/signoff_checks/reset_x.log
+    PASS  lanes4        build/signoff_checks/lanes4.log
+    SIGN-OFF SUMMARY PASS (12 steps)
+
+Release 1.2's (build/signoff_eco1_summary.txt)::
+
+    commit 69d00ad, results .../build/flow/results/asap7/rtu/base
+    PASS  flow          build/signoff_eco1_checks/flow.log
+    PASS  views         build/signoff_eco1_checks/views.log
+    PASS  view_changes  build/signoff_eco1_checks/view_changes.log
+    PASS  signoff       SIGNOFF PASS rtu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  floorplan     build/signoff_eco1_checks/floorplan.log
+    PASS  stage_table   build/signoff_eco1_checks/stage_table.log
+    PASS  fanout        build/signoff_eco1_checks/fanout.log
+    PASS  clock_tree    build/signoff_eco1_checks/clock_tree.log
+    PASS  scan_shift    build/signoff_eco1_checks/scan_shift.log
+    PASS  vt_mix        build/signoff_eco1_checks/vt_mix.log
+    PASS  clock_gating  build/signoff_eco1_checks/clock_gating.log
+    PASS  reset_x       build/signoff_eco1_checks/reset_x.log
+    PASS  lanes4        build/signoff_eco1_checks/lanes4.log
+    SIGN-OFF SUMMARY PASS (13 steps)
+
+Release 1.3's (build/signoff_1250_summary.txt)::
+
+    commit 69d00ad, grade 1250, results .../build/flow_1250/results/asap7/rtu/base
+    PASS  flow          build/signoff_1250_checks/flow.log
+    PASS  views         build/signoff_1250_checks/views.log
+    PASS  view_changes  build/signoff_1250_checks/view_changes.log
+    PASS  signoff       SIGNOFF PASS rtu_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  floorplan     build/signoff_1250_checks/floorplan.log
+    PASS  stage_table   build/signoff_1250_checks/stage_table.log
+    PASS  fanout        build/signoff_1250_checks/fanout.log
+    PASS  clock_tree    build/signoff_1250_checks/clock_tree.log
+    PASS  scan_shift    build/signoff_1250_checks/scan_shift.log
+    PASS  vt_mix        build/signoff_1250_checks/vt_mix.log
+    PASS  clock_gating  build/signoff_1250_checks/clock_gating.log
+    PASS  reset_x       build/signoff_1250_checks/reset_x.log
+    PASS  lanes4        build/signoff_1250_checks/lanes4.log
+    SIGN-OFF SUMMARY PASS (13 steps)
+
+Every figure in the sign-off reports of these runs (report.json in each
+clone's build/signoff/) equals that of the same target's run at 865dbd6,
+and the record check found the recorded figures unchanged. The targets
+tables below come from the release runs that first gave them; their
+sign-off figures were read again by these runs, and their other figures
+(stitching reports, clone reports) were not compared.
 
 Release 1.2
 -----------

@@ -423,6 +423,15 @@ hold is the worse of SS and FF.
      - 0
      - 0 router violations; DRC and LVS pass
      - as their release runs
+   * - releases 1.1, 1.2 and 1.3 again, beside the main checkout (runs/releases.rst)
+     - 69d00ad, three clean clones on the cached flow folders
+     - 8_swap, 9_eco1 and the grade's 8_swap, SIGNOFF PASS at rtu, rtu_eco1 and rtu_1250, lock compared
+     - +2.1, +2.1, +7.8
+     - 0
+     - +8.9, +8.9 and +2.0 ps at FF
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - as their release runs
 
 Records
 -------
