@@ -161,6 +161,48 @@ tables below come from the release runs that first gave them; their
 sign-off figures were read again by these runs, and their other figures
 (stitching reports, clone reports) were not compared.
 
+CI
+--
+
+CI's time is the grade's flow through detailed placement. The checks beside
+it were read for repeats, and none judges what another step judges: the
+four-state reset run reads three different RTLs (release 1.1, ECO 1 and
+the grade), the load mutant proof two different load units (the grade's
+rtu_load differs from the release's), and the sign-off lock and design
+checks three configurations with their own files, while the releases'
+bench, coverage and mutant checks already run only when a file that they
+read differs from a33e0ba. Nothing was cut. The checks beside the flow now
+run at ``nice -n 10``, so that they take only the cores that the flow leaves
+idle, and the early sign-off run after the flow at normal priority.
+
+``.ci/run`` in a clean clone of commit 976dfd8 with an empty HOME, with
+nothing else running on the machine, passed all 16 steps in 783 s. The
+releases' configurations ran their lock and design checks only, since no
+file that they read differs from a33e0ba.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Dry run of 976dfd8
+     - Dry run of 5a430fa, beside the grade's ECO route
+   * - synthesis, floorplan, placement of the grade
+     - 144, 88, 495 s
+     - 309, 107, 718 s
+   * - grade flow through placement
+     - 727 s
+     - 1134 s
+   * - floorplan and scan, fanout, clock gating checks
+     - 14, 9, 16 s
+     - 37, 13, 16 s
+   * - whole run
+     - 783 s
+     - 1227 s
+
+CI itself passed in 936 s on the landing of commit 865dbd6, with the
+checks beside the flow at normal priority. The runs differ in what else ran
+beside them, so the gain of the lower priority alone was not measured.
+
 Release 1.2
 -----------
 
