@@ -94,12 +94,17 @@ is SIGNOFF PASS. ``make signoff-eco1`` also compares its views with release
 judged, Liberty arcs reported).
 
 - ``make signoff FINAL=6_final`` builds and judges the database before the
-  ECO stage, and ``FINAL=7_eco`` the one before the swap.
+  ECO stage (it ran to its end at commit 869dca8, run record "Second build
+  from an empty folder, ECO and make signoff"), and ``FINAL=7_eco`` the one
+  before the swap.
+- The sign-off command's report goes to build/signoff/LEVEL/ (rtu, rtu_eco1
+  or rtu_1250).
 - ``bash flow/signoff.sh --checks-only`` repeats only the checks, and fails
   for the build steps that it leaves out.
 - ``SIGNOFF_ARGS`` passes options to ``signoff run``, such as ``-j 4`` or
   ``--record``.
 
+The block has one level, so flat timing across a hierarchy does not apply.
 From an empty folder, release 1.1's ``make signoff`` takes about five hours
 on this machine (run record "Rebuild from an empty folder"). With the build
 folder linked to a cache whose stages are kept, the three targets took 35
@@ -130,4 +135,7 @@ The flow through placement is most of the time, and none of the checks
 beside it repeats another step's judgement. They run at a lower priority
 (``nice -n 10``), so that they take only the cores that the flow leaves
 idle. The measured times are in the run records "Grade routes" (section CI
-dry run) and "Release runs".
+dry run) and "Release runs". The worst case, a shallow clone in which every
+configuration's checks ran (commit ce184d9), passed all 16 steps in 1270 s
+beside a detailed route and a sign-off run (run record "Grade RTL and its
+placement").
