@@ -45,6 +45,10 @@ note names the release run that made it.
      - ``make signoff-1250`` at 119d1e4, again at 968e68f, 865dbd6 and 69d00ad
      - Grade routes, Release runs
 
+Each level's configuration (signoff/rtu.toml, signoff/rtu_eco1.toml and
+signoff/rtu_1250.toml) judges the final database of this table by default,
+so ``signoff run`` on a configuration alone judges the release.
+
 Release 1.1's 8_swap is built from the RTL of commit 12f72e2. Its stages up
 to the ECO are those built from an empty folder at commit f87531d, and
 8_swap is that ECO stage's 7_eco with five cells swapped between threshold

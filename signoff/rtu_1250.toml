@@ -2,10 +2,10 @@ include = "signoff/rtu_1250.limits.toml"
 design = "design_1250.json"
 
 # The 1.25 GHz grade, built with GRADE=1250 from the sources that make
-# g1250-src assembles in build/g1250/src. "-D final=..." judges another
-# stage's database.
+# g1250-src assembles in build/g1250/src. The threshold swap's database is
+# the released one. "-D final=..." judges another stage's database.
 [vars]
-final = "6_final"
+final = "8_swap"
 
 [files]
 synth = "build/flow_1250/results/asap7/rtu/base/1_2_yosys.v"
