@@ -612,19 +612,21 @@ released inside the block through a two-stage synchronizer of their own
 domain. The outcome of each reset alone, and the first access after each, are
 given in the interface note (Shortite-RTU interface, section Resets). In short:
 
-- A core reset alone clears the queue, both sides, the sweep, the pipeline,
-  the cost output and the registers. ``cu_ready``, ``cand_ready`` and
-  ``cost_valid`` are low from the moment it is asserted. The SRAM contents are
-  kept, but no side is marked loaded. The pass-through bus is not touched.
-- During a core reset, and until the APB side has seen its end, every APB
-  access completes with ``apb_pslverr`` = 1, read data 0 and no effect, for a
-  pulse of any width.
+- A core reset alone clears the queue, both sides, the sweep, the pipeline
+  and the registers, and the cost outputs are 0 when it ends. ``cu_ready``,
+  ``cand_ready`` and ``cost_valid`` are low from the moment it is asserted.
+  The SRAM contents are kept, but no side is marked loaded. The pass-through
+  bus is not touched.
+- During a core reset every APB access completes with ``apb_pslverr`` = 1,
+  read data 0 and no effect, for a pulse of any width. The interface note
+  gives the number of ``apb_clk`` cycles after which accesses complete
+  normally again.
 - An APB reset alone returns the APB slave to idle and abandons an access in
-  progress. The core keeps running.
+  progress, whose write may or may not take effect. The core keeps running.
 - After a core reset, the CU and candidate ports take their first transfer as
-  soon as ``cu_ready`` and ``cand_ready`` rise, a few cycles after
-  ``core_rst_n`` rises. ``cand_ready`` rises only once the first load has
-  completed. After an APB reset the next access completes normally.
+  soon as ``cu_ready`` and ``cand_ready`` rise. ``cand_ready`` rises only once
+  the first load has completed. After an APB reset the next access completes
+  normally.
 
 These outcomes need the ``apb_clk`` period to be at least twice the
 ``core_clk`` period (5.6 times at 5 ns and 889 ps, and met at 800 ps too).

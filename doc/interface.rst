@@ -196,9 +196,12 @@ row y = n div (W/8) at columns 8(n mod (W/8)) to 8(n mod (W/8)) + 7.
   ``cu_size`` sets the CU size. ERROR bit 1 is set if its ``cu_start`` is 0.
 - A beat with ``cu_start`` during a load restarts the load at word 0 of the
   same side with the new size, and sets ERROR bit 2.
+- A beat that starts or restarts a load with a size field of 3 sets ERROR
+  bit 3, even if a later restart brings a legal size. ``cu_size`` on other
+  beats is ignored.
 - The beat with ``cu_last`` ends the load, whatever its count. A beat may carry
   both ``cu_start`` and ``cu_last``. ERROR bit 0 is set when the count is not
-  W*H/8, and ERROR bit 3 when a size field was 3.
+  W*H/8.
 - Beats past 128 in one load wrap to word 0.
 - When the last beat is taken, the loaded CU becomes the current CU.
 
@@ -249,7 +252,8 @@ successive candidates follow with no idle cycle, across sides and sizes.
   has its first read at edge a + 2, where a read is the edge at which the SRAM
   takes the address.
 - Otherwise its first read is at the edge after the previous candidate's last
-  read.
+  read. With LANES = 4 the next candidate's first read is two edges after the
+  previous candidate's last read.
 - The cost register is loaded at edge L + 15, where L is the candidate's last
   read, and ``cost_valid`` is high in the cycle after that edge. The
   specification's limit is 29. The block built with LANES = 4 reads every
@@ -285,7 +289,8 @@ Registers
 APB offsets are byte addresses. Every register is 32 bits, and writes honour
 ``apb_pstrb``. An access to any other offset, or with ``apb_paddr[1:0]`` not
 0, completes with ``apb_pslverr`` = 1, read data 0 and no effect. A write to a
-read-only register is ignored without an error. ``apb_pprot`` is ignored.
+read-only register is ignored without an error. Bits that the table does not
+name read 0 and ignore writes. ``apb_pprot`` is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +314,11 @@ read-only register is ignored without an error. ``apb_pprot`` is ignored.
      - STATUS
      - RO
      - 0x0
-     - bits 3:0 queue level, 4 side 0 loaded, 5 side 1 loaded, 6 load in progress, 7 current side, 8 sweep busy
+     - - bits 3:0, queue level: candidates taken and not yet started by the sweep, 0 to 8
+       - bits 4 and 5, side 0 and side 1 loaded: set by the last beat of a load into the side, cleared by the first beat of the next load into it and by a core reset
+       - bit 6, load in progress
+       - bit 7, current side: the side of the last completed load, 0 after a core reset
+       - bit 8, sweep busy: set at the edge at which the sweep takes a candidate from the queue (one edge before its first read), cleared at the edge of the last read of a candidate with none queued behind it (one edge later with LANES = 4)
    * - 0x00C
      - ERROR
      - W1C
@@ -334,7 +343,7 @@ read-only register is ignored without an error. ``apb_pprot`` is ignored.
      - SWEEP_IDLE
      - RO
      - 0
-     - cycles with a queued candidate in which the sweep makes no read (one per candidate taken by an idle block, the cycle between its acceptance and the sweep taking it)
+     - cycles in which a candidate waits in the queue and the sweep holds no word (one per candidate taken by an idle block; with LANES = 4 the second cycle of a word is not idle)
    * - 0x020
      - COUNTER_CLEAR
      - WO
@@ -345,14 +354,17 @@ read-only register is ignored without an error. ``apb_pprot`` is ignored.
   completes with its costs.
 - The counters are 32 bits wide, wrap, and count only while CTRL.count_enable
   is 1. COUNTER_CLEAR acts even while counting is disabled.
-- An ERROR bit that is set by an event in the same cycle as a write of 1
-  clears it stays set.
+- ERROR bits are set at the ``core_clk`` edge after the beat or candidate
+  that causes them is taken. A bit that is set by an event in the same cycle
+  as a write of 1 clears it stays set.
 
 An APB access takes several ``apb_clk`` cycles, because each request crosses
-to the core domain and back through two-stage synchronizers. The block starts
-the crossing in the setup phase, and ``apb_pready`` is high for one cycle in
-the access phase to end the access. A write returns the register's previous
-value on ``apb_prdata``, and an access that ends with an error returns 0.
+to the core domain and back through two-stage synchronizers. The block takes
+the access at the end of its setup phase and raises the request to the core
+one ``apb_clk`` cycle later, once the acknowledge of the previous access has
+fallen. ``apb_pready`` is high for one cycle in the access phase to end the
+access. A write returns the register's previous value on ``apb_prdata``, and
+an access that ends with an error returns 0.
 
 Resets
 ------
@@ -367,25 +379,35 @@ outcomes below.
 
 Core reset alone (``core_rst_n`` low, ``apb_rst_n`` high):
 
-- The queue, both sides' loaded state, the sweep, the pipeline and the cost
-  output are cleared. ``cu_ready``, ``cand_ready`` and ``cost_valid`` are low.
+- The queue, both sides' loaded state, the sweep and the pipeline are
+  cleared. ``cu_ready``, ``cand_ready`` and ``cost_valid`` are low.
+  ``cost_tag`` and ``cost_value`` may change at the first ``core_clk`` edge
+  after ``core_rst_n`` falls, also when it has risen again by then, and are 0
+  from the next edge until the first cost after the reset.
 - SRAM contents are kept, but no side is marked loaded, so candidates are
   refused until a new load completes.
-- CTRL, ERROR and the counters return to their reset values.
-- Every APB access that the APB side sees during the core reset, and until
-  the APB side has acknowledged the end of it, completes with
-  ``apb_pslverr`` = 1, read data 0 and no effect. This holds for a reset pulse
-  of any width. The APB side sees an access at the ``apb_clk`` edge where it
-  takes it, the first one with ``apb_psel`` high after its own reset has
-  ended. An access that was already in progress when the reset
-  arrived may complete with or without an error. Its effect, if it had one,
+- CTRL, ERROR and the counters return to their reset values. Cycles before
+  ``cu_ready`` first rises after a core reset may or may not be counted in
+  LOAD_STALLS.
+- Every APB access that the APB side sees during the core reset completes
+  with ``apb_pslverr`` = 1, read data 0 and no effect, and so may one that it
+  sees shortly after. This holds for a reset pulse of any width. An access
+  that the APB side takes 10 or more ``apb_clk`` cycles after the later of
+  ``core_rst_n`` and ``apb_rst_n`` rising completes normally. The APB side
+  sees an access at the ``apb_clk`` edge where it takes it, the first one
+  with ``apb_psel`` high after its own reset has ended. An access that was
+  already in progress when the reset arrived may complete with or without an
+  error. Its effect, if it had one,
   is overwritten by the reset, since every register is in the core domain.
 - The pass-through bus is not reset and loses no beat.
 
 APB reset alone (``apb_rst_n`` low, ``core_rst_n`` high):
 
-- The APB side returns to idle. An access in progress is abandoned.
-- A write whose request had reached the core domain takes effect there.
+- The APB side returns to idle, and an access in progress is abandoned. A
+  write that the APB side took before ``apb_rst_n`` fell may or may not take
+  effect. An access offered while ``apb_rst_n`` is low has none, unless
+  ``apb_psel`` is still high when the APB side leaves reset, at the fourth
+  ``apb_clk`` edge after ``apb_rst_n`` rises, and the access is taken there.
 - ``apb_pready`` stays low until the core side has dropped its acknowledge,
   so the next access completes normally.
 - The core keeps running, and no core register changes.
@@ -412,9 +434,9 @@ Both resets, in any order:
 
 After either reset ends, the first transfer on every port of that domain
 works. The CU and candidate ports take their first transfer as soon as
-``cu_ready`` and ``cand_ready`` rise, which is a few cycles after
-``core_rst_n`` rises because the release passes through the synchronizer and
-the reset registers.
+``cu_ready`` and ``cand_ready`` rise. ``cu_ready`` rises at the fourth
+``core_clk`` edge after ``core_rst_n`` rises, because the release passes
+through the synchronizer and the reset registers.
 
 Where requests meet
 -------------------
@@ -437,8 +459,12 @@ Where requests meet
    * - APB access during a core reset
      - completes with ``apb_pslverr`` = 1, no effect
    * - APB reset during an access
-     - the access is abandoned; a write that had reached the core takes effect
+     - the access is abandoned; a write that the APB side took before the reset may or may not take effect
    * - Core reset at any time after an APB reset, or during it
      - as a core reset alone (release 1.1 needs five ``apb_clk`` periods between them)
    * - CTRL.enable cleared while work is queued
      - no new beat or candidate is taken, taken work completes
+   * - CTRL.enable written while beats or candidates are offered
+     - the new value holds before the write's access ends; a transfer offered during the access may or may not be taken
+   * - CTRL.count_enable cleared and a counted event in one cycle
+     - the event is counted

@@ -295,6 +295,30 @@ after power-up. Release 1.1 lacks the hold (ECO 1 adds it), and needs five
 ``apb_clk`` periods between the end of an APB reset and the start of a core
 reset.
 
+The interface note's bound of 10 ``apb_clk`` cycles, after which accesses
+complete normally once both resets have ended (Shortite-RTU interface,
+Resets), is derived here. T is the ``apb_clk`` period, the ratio is that of
+T to the ``core_clk`` period, and each synchronizer takes up to two periods
+of its clock and a setup window. The longest chain is a short second core
+reset that arrives in the cycle before the core side drops its flag, so that
+it is held pending while the echo is still high, and ends just before that
+edge:
+
+- the APB side sees the flag fall and drops the echo within 3T and one core
+  period of the release,
+- the pending flag rises and crosses to the APB side before the echo's hold
+  ends, so the echo rises exactly 4T after its fall,
+- the high echo crosses to the core side, the flag falls, and the fall
+  crosses back within 3T at a ratio below 3, and within 2T above,
+- an access taken in the last ``apb_clk`` cycle before the APB side sees that
+  fall still ends with an error.
+
+The last access that can fail is therefore taken at most 9T plus one core
+period after the release, 9.5T at a ratio of 2, and 8T plus one core period
+from a ratio of 3 (8.2T at 5 ns and 889 ps). A chain that ends with the APB
+reset is shorter, because the echo then rises by the sixth ``apb_clk`` edge
+after ``apb_rst_n`` rises.
+
 The crossings are bounded in the SDC with ``set_max_delay
 -ignore_clock_latency`` and ``set_false_path -hold``, not with clock groups.
 
@@ -306,7 +330,9 @@ two-stage synchronous release. Its output drives the AND gates on the ready
 outputs and one plain reset register in each unit, which carries the
 synchronous reset to that unit's control registers. The flow clones those
 registers so that none drives more than 24 sinks. The synchronizer flops are
-never cloned. Datapath registers that carry no control state have no reset. In
+never cloned. Datapath registers that carry no control state have no reset,
+except the cost register, which is reset so that ``cost_tag`` and
+``cost_value`` are 0 when the core leaves reset. In
 ``scan_mode`` the synchronizer is bypassed, so the reset pin reaches the
 logic directly and the two synchronizer flops can stay off the chains.
 
