@@ -161,6 +161,53 @@ tables below come from the release runs that first gave them; their
 sign-off figures were read again by these runs, and their other figures
 (stitching reports, clone reports) were not compared.
 
+Release 1.3's configuration on its own
+--------------------------------------
+
+signoff/rtu_1250.toml defaulted to ``final = "6_final"`` until commit
+701511f, so a plain ``signoff run signoff/rtu_1250.toml`` judged the grade's
+6_final (setup -2.5 ps at SS and a 70.1 ps clock pin at TT, run record
+"Grade routes") and not the released 8_swap. ``make signoff-1250`` was not
+affected, since it passes ``-D final=8_swap``. The default is now 8_swap,
+as in the other two configurations.
+
+The plain run on 8_swap has not been made yet. The machine that held the
+build cache was replaced, so the grade's stages were built again with ``make
+swap GRADE=1250`` from an empty folder at commit 99e5bcd (the later commits
+change no stage input), at the Makefile's thread counts:
+
+.. code-block:: text
+
+   synth: done in 198 s
+   floorplan: done in 125 s
+   place: done in 568 s
+   tree after repair slow: setup WNS -3.8 ps TNS -6 ps, hold WNS 17.9 ps TNS 0 ps
+   cts: done in 1021 s
+   global route slow: setup WNS 7.6 ps TNS 0 ps, hold WNS 11.2 ps TNS 0 ps
+   global route fast: setup WNS 155.4 ps TNS 0 ps, hold WNS 9.8 ps TNS 0 ps
+   grt: done in 814 s
+   route: done in 4930 s
+   finish slow: setup WNS 13.7 ps TNS 0 ps, hold WNS 15.1 ps TNS 0 ps
+   finish fast: setup WNS 159.3 ps TNS 0 ps, hold WNS 4.3 ps TNS 0 ps
+   finish: done in 545 s
+   eco before: setup_slow -2.2, hold_slow 15.1, ... hold_fast 4.3, clock_slew_typical 70.1, clock_pins_over_60 3
+   eco: 3 clock pin buffers, worst clock pin at TT now 44.0 ps (u_cost/reset$_DFF_P__clone1/CLK)
+   eco: after hold: slow setup 1.9 ps, slow hold 15.1 ps, ... fast hold 10.0 ps
+   eco: 108 changes, listed in 7_eco_changes.txt
+
+The tree and global route repeated the release's build (run record "Grade
+routes": -3.8 ps after the tree, +7.6 ps and hold +11.2/+9.8 ps at global
+route). The finish did not: setup +13.7 ps against +13.8 ps, hold at FF
++4.3 ps against +4.0 ps, and the ECO stage made 108 changes against the
+release's 103 before its route. Global route does not repeat exactly at a
+fixed thread count (run record "Layer adjustments routed"), so a build from
+an empty folder gives a slightly different layout from the released one,
+and its 8_swap is not the database that release 1.3 handed off. The first
+attempt's tree stage was killed by the kernel's out-of-memory killer after
+36 minutes, when a simulation beside it ran out of memory, and the stage ran
+again from the kept placement. The route ran partly beside a CI dry run,
+which explains most of its 4930 s against 3758 s.
+
 CI
 --
 
@@ -200,7 +247,9 @@ file that they read differs from a33e0ba.
      - 1227 s
 
 CI itself passed in 936 s on the landing of commit 865dbd6, with the
-checks beside the flow at normal priority. The runs differ in what else ran
+checks beside the flow at normal priority. A dry run of commit de84c69 at
+``nice -n 19``, beside the grade's tree, global route and detailed route,
+passed all 16 steps in 1288 s. The runs differ in what else ran
 beside them, so the gain of the lower priority alone was not measured.
 
 Release 1.2

@@ -432,6 +432,15 @@ hold is the worse of SS and FF.
      - 0
      - 0 router violations; DRC and LVS pass
      - as their release runs
+   * - the grade from an empty folder (runs/releases.rst)
+     - 99e5bcd, ``make swap GRADE=1250`` in the main checkout
+     - finish (6_final), the ECO stage still routing at the landing
+     - +13.7
+     - 0
+     - +4.3 ps at FF
+     - 0
+     - 0 router violations at the route
+     - not read
 
 Records
 -------
