@@ -68,7 +68,11 @@ Release 1.3 is the 1.25 GHz grade (section 1.25 GHz grade). Release run 1.3
 ran in a clean clone of commit 119d1e4 with ``--record``. It wrote the
 views, compared them with release 1.2's, and ran the sign-off and every
 project check. Commit 968e68f adds that run's record rows, and ``make
-signoff-1250`` passed there again with the record check.
+signoff-1250`` passed there again with the record check. The released
+8_swap was later lost with the build cache, and the grade built again from
+an empty folder misses hold at FF by 0.009 ps on one endpoint (run record
+"Release runs", Release 1.3's configuration on its own). Views written
+from a fresh build of release 1.3 are therefore not signed off.
 
 The three release targets then ran side by side in clean clones of commit
 865dbd6 (run record "Release runs", section Three releases from one

@@ -171,8 +171,8 @@ signoff/rtu_1250.toml defaulted to ``final = "6_final"`` until commit
 affected, since it passes ``-D final=8_swap``. The default is now 8_swap,
 as in the other two configurations.
 
-The plain run on 8_swap has not been made yet. The machine that held the
-build cache was replaced, so the grade's stages were built again with ``make
+The machine that held the build cache was replaced, and the released 8_swap
+was lost with it. The grade's stages were therefore built again with ``make
 swap GRADE=1250`` from an empty folder at commit 99e5bcd (the later commits
 change no stage input), at the Makefile's thread counts:
 
@@ -194,6 +194,10 @@ change no stage input), at the Makefile's thread counts:
    eco: 3 clock pin buffers, worst clock pin at TT now 44.0 ps (u_cost/reset$_DFF_P__clone1/CLK)
    eco: after hold: slow setup 1.9 ps, slow hold 15.1 ps, ... fast hold 10.0 ps
    eco: 108 changes, listed in 7_eco_changes.txt
+   eco after hold swaps: setup_slow -0.3, hold_slow 14.4, ... hold_fast -0.0, clock_slew_typical 48.8, ... router 0
+   eco: done in 5735 s
+   swap end: setup_slow 8.6, hold_slow 14.37, setup_typical 104.93, hold_typical 13.57, setup_fast 153.52, hold_fast -0.01
+   swap: done in 315 s
 
 The tree and global route repeated the release's build (run record "Grade
 routes": -3.8 ps after the tree, +7.6 ps and hold +11.2/+9.8 ps at global
@@ -207,6 +211,33 @@ attempt's tree stage was killed by the kernel's out-of-memory killer after
 36 minutes, when a simulation beside it ran out of memory, and the stage ran
 again from the kept placement. The route ran partly beside a CI dry run,
 which explains most of its 4930 s against 3758 s.
+
+The ECO's route left hold at FF at -4.1 ps, and its hold swaps took it to
+-0.01 ps on ``u_queue/cand_ready_q``, where no swap helped further. The
+stage's verdict passed that database, because its figures are rounded to
+0.1 ps and -0.01 ps reads as -0.0, which is not below 0. The swap then took
+setup at SS from -0.3 to +8.6 ps with three clock gate enables moved to SLVT
+and left hold as it was.
+
+``signoff run signoff/rtu_1250.toml -j 12``, with no ``-D``, in the main
+checkout at commit db8db24 on that 8_swap (821 s)::
+
+    FAIL  slack        37 of 39 items passed
+          fail hold/func/FF: -9e-06 ns (at least 0), u_queue/queue_level[2]$_SDFF_PP0_/QN to u_queue/cand_ready_q$_SDFF_PP0_/D; 1 of 16088 endpoints miss
+          fail hold/shift/FF: -9e-06 ns (at least 0), the same path
+    PASS  record       17 of 17 items passed
+    figures: ... cell_area_um2=8698.1 wire_length_um=5.4289e+05 power_mw=62.598 period_ns=0.8 setup_slack_ns=0.008992 hold_slack_ns=-9e-06
+    SIGNOFF FAIL rtu_1250 (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, the lock and the record among them. Against the
+release run, setup at SS is +9.0 ps (+7.8 ps), hold at FF -0.009 ps
+(+2.0 ps), and cell area and power read the same to the figure's last digit
+(8698.1 um2, 62.6 mW). The configuration's default therefore judges the
+database of this folder, but a grade built afresh from the committed files
+misses hold at FF by 9 fs on one endpoint and is not signed off. The two
+items stand in signoff/pending. The ECO stage's verdict reading hold to
+0.1 ps is a flaw of the project's own check, and no run has shown it to
+fail on such a miss.
 
 CI
 --

@@ -432,15 +432,15 @@ hold is the worse of SS and FF.
      - 0
      - 0 router violations; DRC and LVS pass
      - as their release runs
-   * - the grade from an empty folder (runs/releases.rst)
-     - 99e5bcd, ``make swap GRADE=1250`` in the main checkout
-     - finish (6_final), the ECO stage still routing at the landing
-     - +13.7
+   * - the grade from an empty folder, and ``signoff run signoff/rtu_1250.toml`` with no ``-D`` (runs/releases.rst)
+     - 99e5bcd, ``make swap GRADE=1250`` in the main checkout; the sign-off at db8db24
+     - swap (8_swap), SIGNOFF FAIL at rtu_1250 on hold at FF alone
+     - +9.0
      - 0
-     - +4.3 ps at FF
+     - -0.009 ps at FF, one endpoint
      - 0
-     - 0 router violations at the route
-     - not read
+     - 0 router violations; DRC and LVS pass
+     - 8698 um2 of cells
 
 Records
 -------
