@@ -235,7 +235,9 @@ release run, setup at SS is +9.0 ps (+7.8 ps), hold at FF -0.009 ps
 (8698.1 um2, 62.6 mW). The configuration's default therefore judges the
 database of this folder, but a grade built afresh from the committed files
 misses hold at FF by 9 fs on one endpoint and is not signed off. The two
-items stand in signoff/pending. The ECO stage's verdict reading hold to
+items stand in signoff/pending, and with them ``signoff run
+signoff/rtu_1250.toml --only slack`` reports the slack check as open with
+their reasons. The ECO stage's verdict reading hold to
 0.1 ps is a flaw of the project's own check, and no run has shown it to
 fail on such a miss.
 
